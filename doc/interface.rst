@@ -1,0 +1,416 @@
+.. ==========================================================================
+.. interface.rst     Ports, registers and transfer rules of hdr_engine
+.. ==========================================================================
+
+=====================================
+HDR merge engine: interface datasheet
+=====================================
+
+The block ``hdr_engine`` takes three staggered exposures of a Bayer sensor
+as stripes, corrects rolling-shutter distortion of each exposure with a
+rotation homography per row, and merges the exposures into one 24-bit
+linear Bayer image. This document gives everything that is seen at the
+ports and in the registers, so that a testbench can be written from it
+alone. The arithmetic that produces each output value is given in the
+plan, section 4, and in the reference model.
+
+1. Ports
+========
+
+1.1 Clocks, resets and test
+---------------------------
+
+The following table lists the clock, reset and test ports.
+
+=============  =====  =====  ===============================================
+Port           Dir    Bits   Function
+=============  =====  =====  ===============================================
+``clk``        in     1      core clock, 926 ps (1.08 GHz)
+``rst_n``      in     1      core reset, active low, asynchronous assertion
+``pclk``       in     1      APB clock, 5 ns, asynchronous to ``clk``
+``presetn``    in     1      APB reset, active low, asynchronous assertion
+``scan_en``    in     1      scan shift enable, 0 in functional mode
+``scan_in``    in     8      scan chain inputs
+``scan_out``   out    8      scan chain outputs
+=============  =====  =====  ===============================================
+
+Chains 0 to 6 hold ``clk`` registers and chain 7 holds ``pclk`` registers.
+The chains are stitched after placement. In the RTL ``scan_out`` is tied
+low and ``scan_in`` is unread.
+
+1.2 Stripe input (west edge)
+----------------------------
+
+The following table lists the stripe input, which is clocked by ``clk``.
+
+==============  =====  =====  ==============================================
+Port            Dir    Bits   Function
+==============  =====  =====  ==============================================
+``sin_valid``   in     1      beat valid
+``sin_ready``   out    1      beat accepted at a rising edge of ``clk``
+                              when both are high
+``sin_data``    in     64     four 16-bit samples, column order from bit 0
+==============  =====  =====  ==============================================
+
+A beat carries four samples of one exposure. Bits ``[16i+15:16i]`` hold
+the sample of column ``4b+i`` of the current 128-bit word, where ``b`` is
+0 for the first beat of a word and 1 for the second.
+
+For every stripe row the input carries 32 word groups in column order.
+Each group is six beats: two beats of exposure 0 (long), two of exposure
+1 (medium) and two of exposure 2 (short), all for the same eight buffer
+columns. A row is therefore 192 beats. Rows follow from row 0 to row
+``ROWS-1`` of the stripe, stripes follow from 0 to ``STRIPES-1``, and
+frames follow one another with no gap or marker.
+
+Stripe ``k`` covers buffer columns 0 to 255, which are image columns
+``192k-32`` to ``192k+223``. Samples of columns outside the image (in
+stripe 0 and in the last stripe) are never used, and any value may be
+sent for them.
+
+``sin_ready`` is low while ``CTRL.ENABLE`` is 0, while the core is in
+reset, and while the write staging holds a full word group that the
+buffer cannot take yet.
+
+1.3 Gyro records (south edge)
+-----------------------------
+
+The following table lists the gyro record port, which is clocked by
+``clk``.
+
+===============  =====  =====  =============================================
+Port             Dir    Bits   Function
+===============  =====  =====  =============================================
+``gyro_valid``   in     1      record valid
+``gyro_ready``   out    1      record accepted at a rising edge when both
+                               are high
+``gyro_data``    in     80     one record, fields below
+===============  =====  =====  =============================================
+
+The following table gives the fields of a record.
+
+=========  ==========  ======================================================
+Bits       Field       Meaning
+=========  ==========  ======================================================
+79         RESTART     1: the orientation restarts at identity, and the
+                       rate fields are ignored
+78:72      SLOT        timestamp in track slots (1/64 frame period), modulo
+                       128; selects the track entry that is written
+71:64      reserved    ignored
+63:48      DX          half-angle increment about x over the slot, signed,
+                       unit 2^-22 rad
+47:32      DY          as DX, about y
+31:16      DZ          as DX, about z
+15:0       reserved    ignored
+=========  ==========  ======================================================
+
+Each record advances the integrated orientation by one slot and writes the
+result to track entry ``SLOT``. Records are processed in arrival order, and
+their slots are expected to increase by one. The block does not check the
+order. One record per slot is the intended rate (about 281,000 ``clk``
+cycles apart at 60 frames per second); the port takes a record at most
+every 64 cycles and holds ``gyro_ready`` low while a record is being
+integrated.
+
+1.4 Register interface (south edge)
+-----------------------------------
+
+The register interface is an AMBA APB slave on ``pclk``. Every access has
+at least one wait state. The following table lists its ports.
+
+==================  =====  =====  ==========================================
+Port                Dir    Bits   Function
+==================  =====  =====  ==========================================
+``apb_psel``        in     1      select
+``apb_penable``     in     1      access phase
+``apb_pwrite``      in     1      1 for a write
+``apb_paddr``       in     12     byte address, bits 1:0 ignored
+``apb_pwdata``      in     32     write data
+``apb_prdata``      out    32     read data, valid with ``apb_pready``
+``apb_pready``      out    1      access complete
+``apb_pslverr``     out    1      error, valid with ``apb_pready``
+``apb_irq``         out    1      interrupt, level, synchronous to ``pclk``
+==================  =====  =====  ==========================================
+
+An access starts at the first rising edge of ``pclk`` at which the slave
+is idle and sees ``apb_psel`` high, whether or not ``apb_penable`` is
+already high. It ends at the rising edge at which ``apb_pready`` is high.
+A completed write with ``apb_pslverr`` high has no effect. A completed read
+with ``apb_pslverr`` high returns 0.
+
+1.5 Merged output (notch floor)
+-------------------------------
+
+The following table lists the merged output, which is clocked by ``clk``.
+
+===============  =====  =====  =============================================
+Port             Dir    Bits   Function
+===============  =====  =====  =============================================
+``mout_valid``   out    1      pixel valid
+``mout_ready``   in     1      pixel accepted at a rising edge when both
+                               are high
+``mout_data``    out    24     merged linear pixel, unsigned
+===============  =====  =====  =============================================
+
+Pixels leave in processing order: for each frame, for each stripe ``k``
+from 0, for each row ``y`` from 0, the 192 image columns ``192k`` to
+``192k+191`` from left to right. A frame of ``STRIPES`` stripes and
+``ROWS`` rows is exactly ``192 * STRIPES * ROWS`` pixels. ``mout_valid``
+and ``mout_data`` hold while ``mout_ready`` is low. Backpressure loses no
+pixel and does not change any value.
+
+1.6 Debug observation (south edge)
+----------------------------------
+
+The debug port shows the read pipeline of the exposure that
+``DEBUG.SEL`` selects. The following table lists its ports, which are
+clocked by ``clk``. Every debug output comes from a register.
+
+=====================  =====  =====  ======================================
+Port                   Dir    Bits   Function
+=====================  =====  =====  ======================================
+``dbg_coord_valid``    out    1      high for one cycle for each source
+                                     coordinate that the lane registers
+``dbg_coord_slot``     out    5      buffer row slot ``s`` of the window's
+                                     top row
+``dbg_coord_col``      out    8      buffer column ``c`` of the window's
+                                     left column
+``dbg_sample_valid``   out    1      high for one cycle for each
+                                     interpolated sample that the lane
+                                     registers
+``dbg_sample``         out    16     the interpolated sample
+=====================  =====  =====  ======================================
+
+``dbg_coord_valid`` rises in the cycle in which the lane's source
+coordinate register holds a new coordinate, and ``dbg_sample_valid`` in the
+cycle in which its interpolated sample register holds the matching sample.
+Coordinates and samples stay in order, so the n-th sample strobe belongs
+to the n-th coordinate strobe. The distance between the two strobes is
+the sample latency of section 4.1. While ``DEBUG.SEL`` is 3, both strobes
+stay low.
+
+2. Registers
+============
+
+2.1 Map
+-------
+
+Registers are 32 bits wide. The registers at 0x000 and 0x004 live in the
+``pclk`` domain and answer at any time. All others live in the ``clk``
+domain and are reached through the clock-domain crossing. Configuration
+registers marked *staged* take effect at a frame start after a commit
+(section 3.3). The following table gives the map. Bits that are not listed
+read 0 and ignore writes. An address that the table does not list
+completes with ``apb_pslverr`` = 1.
+
+=====  ==============  ======  =============================================
+Addr   Name            Access  Fields (reset value)
+=====  ==============  ======  =============================================
+0x000  ID              RO      [31:0] 0x48445231
+0x004  BRIDGE          RO      [0] CORE_RESET: 1 while the ``clk`` domain is
+                               in reset as seen from ``pclk``
+0x010  CTRL            RW      [0] ENABLE (0); [1] COMMIT, write 1 to
+                               request a commit, reads 1 while the commit
+                               is pending (0)
+0x014  STATUS          RO,     [0] BUSY (0), RO; [1] FRAME_DONE (0), W1C;
+                       W1C     [2] RING_CLAMP (0), W1C; [3] COL_CLAMP (0),
+                               W1C
+0x018  IRQ_ENABLE      RW      [3:1] enables of STATUS bits 3:1 (0)
+0x01C  FRAME_COUNT     RO      [15:0] frames completed since reset, wraps (0)
+0x020  GEOMETRY        staged  [4:0] STRIPES, 1 to 20 (20);
+                               [27:16] ROWS, even, 8 to 2160 (2160)
+0x024  CENTER          staged  [11:0] CX (1920); [27:16] CY (1080), pixels
+0x028  FOCAL           staged  [22:0] focal length, unsigned, unit 2^-10
+                               pixel (2000 px: 0x1F4000)
+0x02C  INV_FOCAL       staged  [22:0] reciprocal focal length, unsigned,
+                               unit 2^-32 per pixel (2000 px: 0x20C49B)
+0x030  TRACK_ORIGIN    staged  [22:0] track time of image row 0 of
+                               frame 0, unit 2^-16 slot (0)
+0x034  LINE_STEP       staged  [15:0] track slots per line, unit 2^-16
+                               slot (1864)
+0x038  ROW_OFFSET0     staged  [11:0] readout offset of exposure 0, lines (0)
+0x03C  ROW_OFFSET1     staged  [11:0] exposure 1 (16)
+0x040  ROW_OFFSET2     staged  [11:0] exposure 2 (32)
+0x044  GAIN0           staged  [15:0] normalization gain of exposure 0,
+                               unsigned, unit 2^-8 (0x0100)
+0x048  GAIN1           staged  [15:0] exposure 1 (0x0800)
+0x04C  GAIN2           staged  [15:0] exposure 2 (0x4000)
+0x050  DEBUG           RW      [1:0] SEL, exposure shown at the debug port,
+                               3 for none (3)
+0x400  WT0[i]          RW      [7:0] weight of exposure 0, entry i, at
+                               0x400 + 4i (0)
+0x600  WT1[i]          RW      as WT0, at 0x600 + 4i
+0x800  WT2[i]          RW      as WT0, at 0x800 + 4i
+=====  ==============  ======  =============================================
+
+Each weight table has ``WT_ENTRIES`` entries (64 in this release). An
+entry index at or above ``WT_ENTRIES`` completes with ``apb_pslverr`` = 1.
+
+2.2 Status and interrupt
+------------------------
+
+``BUSY`` is 1 from a frame start until the last position of a frame has
+left the read and merge pipeline while ``ENABLE`` is 0. While ``ENABLE`` is
+1, one frame follows the next, and ``BUSY`` stays 1. ``FRAME_DONE`` is set
+when the last position of a frame leaves the pipeline. ``RING_CLAMP`` is
+set when any lane's source row is clamped into the shared buffer window,
+and ``COL_CLAMP`` when any lane's source column is clamped into the
+stripe's 256 buffer columns (plan, section 4.6). A W1C bit is cleared by
+writing 1 to it. An event in the same cycle as the clearing write wins,
+so the bit stays set.
+
+``apb_irq`` is high while ``STATUS[3:1] & IRQ_ENABLE[3:1]`` is not zero,
+after a two-stage synchronizer and an output register in the ``pclk``
+domain. It falls within four ``pclk`` cycles after the clearing write
+completes.
+
+3. Transfer rules
+=================
+
+3.1 Frames
+----------
+
+Setting ``CTRL.ENABLE`` starts a frame as soon as the engine is idle.
+A frame start copies the staged registers to the active set if a commit is
+pending, and then takes input beats of stripe 0, row 0. When a frame ends
+and ``ENABLE`` is still 1, the next frame starts at once. Clearing
+``ENABLE`` lets the frame in progress finish, and no new frame starts.
+Frame ``n`` (counted from 0 after reset) uses the track half selected by
+``n mod 2`` (plan, section 4.2).
+
+3.2 Requests that meet on one resource
+--------------------------------------
+
+The following table gives the outcome wherever two requests can meet on
+one address or resource.
+
+=========================================  =================================
+Case                                       Outcome
+=========================================  =================================
+A buffer write and a read issue in the     The write takes the cycle. The
+same cycle                                 read position is issued in a
+                                           later cycle. No read is stalled
+                                           once issued, and the sample
+                                           latency stays 6 cycles.
+A stripe row whose ring slot is still      The row is held in the staging
+held by a lane                             (``sin_ready`` falls when the
+                                           staging is full) until every
+                                           position that reads the slot has
+                                           been issued.
+An output row whose rows are not all       The row waits. No read of it is
+written                                    issued until the last row of its
+                                           window has been written.
+Three lanes whose row ranges span more     The window is limited to 28 rows
+than the shared window                     from its lowest row, rows beyond
+                                           it are clamped, and
+                                           ``RING_CLAMP`` is set. The block
+                                           never deadlocks.
+A write to a staged register while a       The staged value changes at
+frame runs                                 once. The active value changes
+                                           only at the next frame start
+                                           after a commit.
+A commit requested while a commit is       One commit, of the staged values
+pending                                    at the frame start.
+A weight-table write or read while         Completes with ``apb_pslverr`` = 1
+``BUSY`` is 1                              and no effect; a read returns 0.
+A weight-table access while ``BUSY`` is 0  Carried out.
+A gyro record for a track entry that       The homography reads the entry
+the running frame reads                    when it is computed, up to two
+                                           rows ahead, so it may get the old
+                                           or the new entry. A frame's
+                                           entries must be written before
+                                           its first row is started.
+Two gyro records back to back              Taken in order; the second waits
+                                           while ``gyro_ready`` is low.
+A W1C write and a status event in the      The event wins, and the bit
+same cycle                                 stays set.
+=========================================  =================================
+
+3.3 Staged configuration and commit
+-----------------------------------
+
+Software writes the staged registers in any order and then writes
+``CTRL.COMMIT`` = 1. At the first frame start after that write, every
+staged register is copied into the active set in the same cycle, and
+``COMMIT`` reads 0 again. A frame therefore never mixes old and new
+settings. Reads of a staged register return the staged value.
+
+4. Performance
+==============
+
+4.1 Latency and throughput
+--------------------------
+
+The following table gives the figures that the testbench measures.
+
+================================  ===========  ================================
+Figure                            Bound        Condition
+================================  ===========  ================================
+Sample latency                    6 cycles     from the source coordinate
+                                               register to the interpolated
+                                               sample register, every bank
+                                               alignment and write phase
+Cycles per output pixel           1.9 at most  64-row band in steady state,
+                                               input always valid, output
+                                               always ready
+Frame time                        16,000,000   3840 x 2160, 20 stripes
+                                  cycles at
+                                  most
+================================  ===========  ================================
+
+A stripe row takes 196 read positions (192 output columns and two guard
+positions on each side) and 32 write cycles, so a steady row takes about
+228 cycles, or about 1.19 cycles per output pixel.
+
+5. Resets
+=========
+
+5.1 Core reset ``rst_n``
+------------------------
+
+``rst_n`` is asserted asynchronously and released synchronously in each
+domain. It must be held low for at least 32 ``clk`` cycles and at least
+6 ``pclk`` cycles (30 ns at the nominal clocks), so that the two-stage
+reset synchronizers in both domains see it and every pipeline stage is
+cleared. While the ``clk`` domain is in reset, and for the two cycles of
+its synchronizer after ``rst_n`` rises:
+
+* ``sin_ready``, ``gyro_ready``, ``mout_valid``, ``dbg_coord_valid`` and
+  ``dbg_sample_valid`` are low, and no beat, record or pixel is
+  transferred;
+* every ``clk`` register, the weight tables and the staged and active
+  configuration return to their reset values, and pixels held in the
+  output FIFO are dropped;
+* an APB access to any register other than ID and BRIDGE, including one
+  that is already in flight, completes with ``apb_pslverr`` = 1 and no
+  effect; BRIDGE.CORE_RESET reads 1.
+
+After ``rst_n`` rises, ``gyro_ready`` rises within 4 ``clk`` cycles.
+``sin_ready`` stays low until software sets ``CTRL.ENABLE``, since ENABLE
+resets to 0. APB accesses to the ``clk`` domain complete with
+``apb_pslverr`` = 1 until BRIDGE.CORE_RESET has fallen, which takes at
+most 3 ``pclk`` cycles after ``rst_n`` rises. An access that starts in the
+first ``pclk`` cycle after ``rst_n`` rises therefore completes with
+``apb_pslverr`` = 1.
+
+5.2 APB reset ``presetn``
+-------------------------
+
+``presetn`` must be held low for at least 6 ``pclk`` cycles and at least
+32 ``clk`` cycles. While the ``pclk`` domain is in reset, and for the two
+cycles of its synchronizer after ``presetn`` rises, ``apb_pready``,
+``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` are 0 and no access
+starts. Both ends of the crossing are cleared, so no half request is left.
+A write that was in flight when ``presetn`` fell has either taken effect
+in full or not at all. The ``clk`` domain keeps running: frames, registers
+and tables are not affected by ``presetn``.
+
+An access whose ``apb_psel`` is already high in the first ``pclk`` cycle
+after ``presetn`` rises is taken when the synchronizer releases, and
+completes normally.
+
+5.3 Both resets
+---------------
+
+With both resets asserted together, each domain behaves as in 5.1 and 5.2.
+The resets may be released in either order.
