@@ -12,7 +12,7 @@ rotation homography per row, and merges the exposures into one 24-bit
 linear Bayer image. This document gives everything that is seen at the
 ports and in the registers, so that a testbench can be written from it
 alone. The arithmetic that produces each output value is given in the
-plan, section 4, and in the reference model.
+specification, section 4, and in the reference model.
 
 1. Ports
 ========
@@ -255,7 +255,7 @@ left the read and merge pipeline while ``ENABLE`` is 0. While ``ENABLE`` is
 when the last position of a frame leaves the pipeline. ``RING_CLAMP`` is
 set when any lane's source row is clamped into the shared buffer window,
 and ``COL_CLAMP`` when any lane's source column is clamped into the
-stripe's 256 buffer columns (plan, section 4.6). A W1C bit is cleared by
+stripe's 256 buffer columns (specification, section 4.4). A W1C bit is cleared by
 writing 1 to it. An event in the same cycle as the clearing write wins,
 so the bit stays set.
 
@@ -276,7 +276,7 @@ pending, and then takes input beats of stripe 0, row 0. When a frame ends
 and ``ENABLE`` is still 1, the next frame starts at once. Clearing
 ``ENABLE`` lets the frame in progress finish, and no new frame starts.
 Frame ``n`` (counted from 0 after reset) uses the track half selected by
-``n mod 2`` (plan, section 4.2).
+``n mod 2`` (specification, section 4.2).
 
 3.2 Requests that meet on one resource
 --------------------------------------

@@ -316,11 +316,14 @@ positions for the weight smoother.
    W  = ((H20*X + H21*Y) >> 10) + H22             (unit 2^-22)
    Wc = min(max(W, 2^21), 2^23 - 1)
    r  = floor((2^45 - 1) / Wc)                    (recip_unit, Q1.23)
-   Ku = (CX << 10) + (((U >> 12) * r) >> 23)      (unit 2^-10 px)
-   Kv = (CY << 10) + (((V >> 12) * r) >> 23)
+   Ku = (CX << 10) + (((U >> 12) * r + 2^22) >> 23)    (unit 2^-10 px)
+   Kv = (CY << 10) + (((V >> 12) * r + 2^22) >> 23)
 
 ``Ku`` and ``Kv`` are ``wrap24``. The products before the shifts are exact
 (up to 38 bits for ``U`` and ``V``, 49 bits for the reciprocal products).
+The reciprocal is one unit low for ``Wc = 2^22``, so the projection is
+rounded rather than truncated, which makes the identity rotation exact
+for every ``|X|`` and ``|Y|`` below 4096.
 
 **Linear steps.** For ``j = 32n + m`` (``m`` = 0 to 31):
 ``u = Ku[n] + (((Ku[n+1] - Ku[n]) * m) >> 5)`` and likewise ``v``. An

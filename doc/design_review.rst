@@ -1,0 +1,86 @@
+.. ==========================================================================
+.. design_review.rst     Review findings and the checks that cover them
+.. ==========================================================================
+
+=====================
+Design review results
+=====================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. The following table gives each finding
+that the review could show, its severity, the fix now in the
+specification, and the test or run that covers it. Bench runs are those of
+``tb/hdr_engine_tb.sv``, selected by ``+test``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - An idle lane's clock gate is closed during the synchronous reset, so the lane's valid bits stay X and ``mout_valid`` goes X.
+     - ``clock_gate`` forces its enable on while the domain's reset is asserted (specification, section 2.2).
+     - Four-state Icarus run from reset with every lane idle (``tests/xcheck``): no control output is X or Z.
+   * - R2
+     - serious
+     - ``rst_n`` asserts while an APB access to a core register is in flight, or ``presetn`` alone leaves a half request.
+     - Both ends of the crossing are cleared by either reset, an access in flight completes with ``apb_pslverr``, address and data are held until acknowledged, and the minimum reset length covers both synchronizers (interface datasheet, section 5).
+     - Bench runs ``reset_core``, ``reset_apb`` and ``reset_both``: each reset alone and together, in each cycle of a crossing transfer, at the minimum length, with an access in the first cycle after.
+   * - R3
+     - serious
+     - Lanes need rows 1000 to 1020 and 1012 to 1032; row 1032 takes a slot still held, and the block deadlocks.
+     - The shared window is limited to 28 rows, lanes are clamped into it with RING_CLAMP, and a row is written only into a free slot (specification, sections 4.4 and 6.2).
+     - Bench run ``ring``: different rotations per exposure, checks the output against the model, RING_CLAMP and completion.
+   * - R4
+     - serious
+     - At row 2159 with a 4-row shift the window needs row 2165; stripes 0 and 19 read margin columns outside the image.
+     - Coordinates are clamped per Bayer plane in image coordinates before the range is taken (specification, section 4.4).
+     - Bench run ``edges``: stripe 0 and the last stripe, the last rows, large shifts, against the model.
+   * - R5
+     - serious
+     - A frame start falls between two ratio writes; a table load during a frame changes weights in mid-row.
+     - Staged registers take effect together at the first frame start after a commit; table accesses while BUSY complete with ``apb_pslverr``.
+     - Bench runs ``apb`` and ``frames2``: staged writes across a frame start, a table write during a frame.
+   * - R6
+     - serious
+     - Frame N+1's gyro records overwrite a one-frame track that later stripes of frame N still read.
+     - The track is a 128-entry ring of two frame periods, and frame ``n`` uses half ``n mod 2`` (specification, section 4.2).
+     - Bench run ``frames2``: two frames back to back with gyro traffic, against the model.
+   * - R7
+     - serious
+     - A write takes the macros at edge 1 after a coordinate was registered, so its sample arrives at edge 7.
+     - Writes and output stops are decided two edges ahead, so the coordinate register only holds reads that issue at the next edge (specification, section 6.2).
+     - Bench run ``align``: writes in every phase, the latency of every sample measured at the debug port (at most 6).
+   * - R8
+     - serious
+     - A 153 um west arm leaves 17.6 um channels; with a 2 um halo the channel rows get no taps.
+     - Channels of at least 18 um with a row halo of 1 um or less (specification, section 7.1).
+     - Floorplan check in CI (channel width, tap reach) and sign-off's placement check.
+   * - R9
+     - serious
+     - A 16 x 16 product in one stage misses 926 ps at SS, and 8 x 8 products needed 36% SLVT cells.
+     - One stage holds at most a 16 x 8 reduction or a 32-bit add (specification, section 8).
+     - Placed timing at SS with scan flip-flops, OCV and uncertainty, and the SLVT share check.
+   * - R10
+     - minor
+     - All exposures saturate and the weight sum is 0.
+     - The result for a zero weight sum is the short exposure's normalized value (specification, section 4.7).
+     - Bench run ``zero_weight``.
+   * - R11
+     - minor
+     - The last knot lies near position 190 and the guard positions lie beyond it, so the row range is not known before the row starts.
+     - Knots start at the first guard position, the range is widened to floor(v) - 1 to floor(v) + 2, and row y + 1 is prepared during row y (specification, section 4.3).
+     - Bench run ``knot``: a vertical slope with a knot near a row boundary.
+   * - R12
+     - minor
+     - The 50,000-cell estimate leaves out scan, hold buffers and the clock tree, so a 7,000 um2 outline would sit at 55 to 58%.
+     - ``WT_ENTRIES`` is set from the first synthesis, and the outline is set at RTL freeze from the routed area.
+     - Cell count at first synthesis and placement (runs/), utilization over the L.
