@@ -108,9 +108,11 @@ Each record advances the integrated orientation by one slot and writes the
 result to track entry ``SLOT``. Records are processed in arrival order, and
 their slots are expected to increase by one. The block does not check the
 order. One record per slot is the intended rate (about 281,000 ``clk``
-cycles apart at 60 frames per second); the port takes a record at most
+cycles apart at 60 frames per second). The port takes a record at most
 every 64 cycles and holds ``gyro_ready`` low while a record is being
-integrated.
+integrated. While it can take a record, ``gyro_ready`` is high in
+alternate cycles, because the port's inputs are registered before any
+logic and a transfer is only seen one cycle after it.
 
 1.4 Register interface (south edge)
 -----------------------------------
@@ -385,7 +387,8 @@ its synchronizer after ``rst_n`` rises:
   that is already in flight, completes with ``apb_pslverr`` = 1 and no
   effect; BRIDGE.CORE_RESET reads 1.
 
-After ``rst_n`` rises, ``gyro_ready`` rises within 4 ``clk`` cycles.
+After ``rst_n`` rises, ``gyro_ready`` is first high within 4 ``clk``
+cycles.
 ``sin_ready`` stays low until software sets ``CTRL.ENABLE``, since ENABLE
 resets to 0. APB accesses to the ``clk`` domain complete with
 ``apb_pslverr`` = 1 until BRIDGE.CORE_RESET has fallen, which takes at

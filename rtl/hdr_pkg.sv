@@ -18,7 +18,8 @@ package hdr_pkg;
   // Read issue to first adv of a row
   localparam int ROW_START_GAP = 4;
 
-  // Output FIFO, sized from the pipeline depth between adv and the FIFO
-  localparam int FIFO_DEPTH    = 64;
+  // Output FIFO: 34 positions in flight from the issue decision to the
+  // FIFO write at full rate, the output register and one spare
+  localparam int FIFO_DEPTH    = 36;
 
 endpackage

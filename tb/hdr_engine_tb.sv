@@ -1,0 +1,1663 @@
+// ==========================================================================
+// hdr_engine_tb.sv     Self-checking top-level testbench of hdr_engine
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module hdr_engine_tb;
+
+  // ==========================================================================
+  // Limits and sizes
+  // ==========================================================================
+
+  localparam int  WT_ENTRIES        = 64;
+  localparam int  ROW_PIXELS        = 192;
+  localparam int  ROW_POSITIONS     = 196;
+  localparam int  LATENCY_LIMIT     = 6;
+  localparam real PIXEL_CYCLE_LIMIT = 1.9;
+  localparam int  BAND_FIRST_ROW    = 8;
+  localparam int  BAND_ROWS         = 64;
+
+  localparam real PCLK_NS           = 5.0;
+  localparam int  RESET_CLK_CYCLES  = 32;
+  localparam int  RESET_PCLK_CYCLES = 6;
+  localparam int  GYRO_READY_CYCLES = 4;
+  localparam int  IRQ_FALL_EDGES    = 4;
+  localparam int  IRQ_RISE_EDGES    = 8;
+
+  localparam int  MAX_FRAMES        = 8;
+  localparam int  MAX_REGS          = 1 << 12;
+  localparam int  MAX_GYRO          = 1 << 12;
+  localparam int  MAX_BEATS         = 1 << 20;
+  localparam int  MAX_PIXELS        = 1 << 20;
+  localparam int  DEBUG_QUEUE       = 64;
+
+  localparam int  APB_TIMEOUT_EDGES = 400;
+  localparam int  POLL_LIMIT        = 4000;
+  localparam int  PROGRESS_LIMIT    = 40000;
+  localparam real DRIVE_NS          = 1.0;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] ADDR_ID           = 12'h000;
+  localparam logic [11:0] ADDR_BRIDGE       = 12'h004;
+  localparam logic [11:0] ADDR_CTRL         = 12'h010;
+  localparam logic [11:0] ADDR_STATUS       = 12'h014;
+  localparam logic [11:0] ADDR_IRQ_ENABLE   = 12'h018;
+  localparam logic [11:0] ADDR_FRAME_COUNT  = 12'h01C;
+  localparam logic [11:0] ADDR_GEOMETRY     = 12'h020;
+  localparam logic [11:0] ADDR_CENTER       = 12'h024;
+  localparam logic [11:0] ADDR_FOCAL        = 12'h028;
+  localparam logic [11:0] ADDR_INV_FOCAL    = 12'h02C;
+  localparam logic [11:0] ADDR_TRACK_ORIGIN = 12'h030;
+  localparam logic [11:0] ADDR_LINE_STEP    = 12'h034;
+  localparam logic [11:0] ADDR_ROW_OFFSET0  = 12'h038;
+  localparam logic [11:0] ADDR_ROW_OFFSET1  = 12'h03C;
+  localparam logic [11:0] ADDR_ROW_OFFSET2  = 12'h040;
+  localparam logic [11:0] ADDR_GAIN0        = 12'h044;
+  localparam logic [11:0] ADDR_GAIN1        = 12'h048;
+  localparam logic [11:0] ADDR_GAIN2        = 12'h04C;
+  localparam logic [11:0] ADDR_DEBUG        = 12'h050;
+  localparam logic [11:0] ADDR_WT0          = 12'h400;
+  localparam logic [11:0] ADDR_WT1          = 12'h600;
+  localparam logic [11:0] ADDR_WT2          = 12'h800;
+
+  localparam logic [31:0] ID_VALUE          = 32'h4844_5231;
+
+  localparam int REGISTER_COUNT = 19;
+  localparam logic [11:0] REGISTERS [REGISTER_COUNT] = '{
+    ADDR_ID, ADDR_BRIDGE, ADDR_CTRL, ADDR_STATUS, ADDR_IRQ_ENABLE, ADDR_FRAME_COUNT,
+    ADDR_GEOMETRY, ADDR_CENTER, ADDR_FOCAL, ADDR_INV_FOCAL, ADDR_TRACK_ORIGIN,
+    ADDR_LINE_STEP, ADDR_ROW_OFFSET0, ADDR_ROW_OFFSET1, ADDR_ROW_OFFSET2,
+    ADDR_GAIN0, ADDR_GAIN1, ADDR_GAIN2, ADDR_DEBUG
+  };
+
+  localparam int CONFIG_COUNT = 14;
+  localparam logic [11:0] CONFIG_REGISTERS [CONFIG_COUNT] = '{
+    ADDR_IRQ_ENABLE, ADDR_GEOMETRY, ADDR_CENTER, ADDR_FOCAL, ADDR_INV_FOCAL,
+    ADDR_TRACK_ORIGIN, ADDR_LINE_STEP, ADDR_ROW_OFFSET0, ADDR_ROW_OFFSET1,
+    ADDR_ROW_OFFSET2, ADDR_GAIN0, ADDR_GAIN1, ADDR_GAIN2, ADDR_DEBUG
+  };
+
+  localparam int ERROR_COUNT = 18;
+  localparam logic [11:0] ERROR_ADDRESSES [ERROR_COUNT] = '{
+    12'h008, 12'h00C, 12'h054, 12'h058, 12'h0FC, 12'h100, 12'h200, 12'h3FC,
+    ADDR_WT0 + 12'(4 * WT_ENTRIES), 12'h5FC, ADDR_WT1 + 12'(4 * WT_ENTRIES), 12'h7FC,
+    ADDR_WT2 + 12'(4 * WT_ENTRIES), 12'h9FC, 12'hA00, 12'hC00, 12'hE04, 12'hFFC
+  };
+
+  localparam int TABLE_SAMPLES = 8;
+  localparam int TABLE_INDICES [TABLE_SAMPLES] = '{0, 1, 2, 4, 8, 16, 32, WT_ENTRIES - 1};
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        clk        = 0;
+  logic        pclk       = 0;
+  logic        rst_n      = 1;
+  logic        presetn    = 1;
+  logic        scan_en    = 0;
+  logic [7:0]  scan_in    = '0;
+  logic [7:0]  scan_out;
+
+  logic        sin_valid  = 0;
+  logic        sin_ready;
+  logic [63:0] sin_data   = '0;
+
+  logic        gyro_valid = 0;
+  logic        gyro_ready;
+  logic [79:0] gyro_data  = '0;
+
+  logic        apb_psel    = 0;
+  logic        apb_penable = 0;
+  logic        apb_pwrite  = 0;
+  logic [11:0] apb_paddr   = '0;
+  logic [31:0] apb_pwdata  = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+
+  logic        mout_valid;
+  logic        mout_ready = 0;
+  logic [23:0] mout_data;
+
+  logic        dbg_coord_valid;
+  logic [4:0]  dbg_coord_slot;
+  logic [7:0]  dbg_coord_col;
+  logic        dbg_sample_valid;
+  logic [15:0] dbg_sample;
+
+  hdr_engine dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .sin_valid        (sin_valid),
+    .sin_ready        (sin_ready),
+    .sin_data         (sin_data),
+    .gyro_valid       (gyro_valid),
+    .gyro_ready       (gyro_ready),
+    .gyro_data        (gyro_data),
+    .apb_psel         (apb_psel),
+    .apb_penable      (apb_penable),
+    .apb_pwrite       (apb_pwrite),
+    .apb_paddr        (apb_paddr),
+    .apb_pwdata       (apb_pwdata),
+    .apb_prdata       (apb_prdata),
+    .apb_pready       (apb_pready),
+    .apb_pslverr      (apb_pslverr),
+    .apb_irq          (apb_irq),
+    .mout_valid       (mout_valid),
+    .mout_ready       (mout_ready),
+    .mout_data        (mout_data),
+    .dbg_coord_valid  (dbg_coord_valid),
+    .dbg_coord_slot   (dbg_coord_slot),
+    .dbg_coord_col    (dbg_coord_col),
+    .dbg_sample_valid (dbg_sample_valid),
+    .dbg_sample       (dbg_sample)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name;
+  string       case_name;
+  string       case_dir;
+  bit          failed = 0;
+  int unsigned rng_state = 32'h2545_F491;
+  bit          seed_ready = 0;
+  real         clk_period_ns = 0.926;
+  real         pclk_phase_ns = 0.0;
+  real         reset_min_ns;
+  real         reset_asserted_at = 0.0;
+  real         last_pclk_rise = 0.0;
+
+  // Case data
+  logic [31:0] meta_mem [0:4 * MAX_FRAMES + 1];
+  logic [43:0] regs_mem [0:MAX_REGS - 1];
+  logic [79:0] gyro_mem [0:MAX_GYRO - 1];
+  logic [63:0] sin_mem  [0:MAX_BEATS - 1];
+  logic [23:0] mout_mem [0:MAX_PIXELS - 1];
+
+  int          frames;
+  int          regs_count  [MAX_FRAMES];
+  int          gyro_count  [MAX_FRAMES];
+  int          beat_count  [MAX_FRAMES];
+  int          pixel_count [MAX_FRAMES];
+  int          regs_first  [MAX_FRAMES];
+  int          gyro_first  [MAX_FRAMES];
+  int          total_regs;
+  int          total_gyro;
+  int          total_beats;
+  int          total_pixels;
+  logic [31:0] expected_status;
+  int          first_rows;
+  int          first_stripes;
+
+  // Register image as software last wrote it
+  logic [31:0] shadow [0:1023];
+
+  // Streams
+  bit          stream_on         = 0;
+  bit          out_armed         = 0;
+  bit          progress_armed    = 0;
+  bit          sin_ready_allowed = 0;
+  bit          sin_random        = 0;
+  bit          ready_random      = 0;
+  int          sin_percent       = 100;
+  int          ready_percent     = 100;
+  int          sin_percent_now   = 100;
+  int          ready_percent_now = 100;
+  int          in_index          = 0;
+  int          out_index         = 0;
+  int          idle_cycles       = 0;
+  longint      cycle             = 0;
+  bit          hold_pending      = 0;
+  logic [23:0] hold_data;
+
+  // Reset windows
+  int          core_low_edges  = 0;
+  int          core_high_edges = 0;
+  bit          core_reset_seen = 0;
+  int          apb_low_edges   = 0;
+  int          apb_high_edges  = 0;
+  bit          apb_reset_seen  = 0;
+
+  // Throughput marks
+  longint      mark_start;
+  longint      mark_band_first;
+  longint      mark_band_last;
+  longint      mark_stripe_end;
+  longint      mark_stripe_next;
+  longint      mark_last_pixel;
+
+  // Debug port
+  bit          dbg_sel_known = 1;
+  int          dbg_sel       = 3;
+  longint      dbg_queue [DEBUG_QUEUE];
+  int          dbg_head      = 0;
+  int          dbg_count     = 0;
+  int          dbg_pairs     = 0;
+  longint      dbg_coords    = 0;
+  int          latency_max   = 0;
+  int          latency_min   = 1 << 30;
+  bit          cover_col   [3][8];
+  bit          cover_word  [3][2];
+  bit          cover_row   [3][2];
+  bit          cover_wrap  [3];
+
+  // APB master
+  bit          apb_active = 0;
+  bit          apb_abort  = 0;
+  bit          apb_done   = 0;
+  bit          apb_err    = 0;
+  logic [31:0] apb_rdata  = '0;
+  int          apb_edges  = 0;
+  int          apb_transfer_edges = 0;
+
+  // Mid-traffic interruption of a pass
+  typedef enum int {CUT_NONE, CUT_CORE, CUT_BOTH_CORE_FIRST, CUT_BOTH_APB_FIRST} cut_kind_t;
+  cut_kind_t   cut_kind = CUT_NONE;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic fail(input string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL %s (test %s, case %s, time %0.3f ns, cycle %0d)",
+               reason, test_name, case_name, $realtime, cycle);
+    end
+    $finish;
+  endtask
+
+  function automatic int unsigned next_random();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 17);
+    rng_state = rng_state ^ (rng_state << 5);
+    return rng_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic real random_unit();
+    return real'(next_random() & 32'h00FF_FFFF) / 16777216.0;
+  endfunction
+
+  function automatic int unsigned text_hash(input string text);
+    int unsigned hash = 32'h811C_9DC5;
+    for (int i = 0; i < text.len(); i++)
+      hash = (hash ^ int'(text[i])) * 32'h0100_0193;
+    return hash;
+  endfunction
+
+  function automatic int count_lines(input string path);
+    int    fd;
+    int    lines;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return -1;
+    lines = 0;
+    while ($fgets(line, fd) > 0)
+      if (line.len() > 0 && line[0] != "\n" && line[0] != "\r")
+        lines++;
+    $fclose(fd);
+    return lines;
+  endfunction
+
+  // ==========================================================================
+  // Register model
+  // ==========================================================================
+
+  function automatic bit is_table(input logic [11:0] addr);
+    return addr >= ADDR_WT0 && addr < ADDR_WT2 + 12'h200 &&
+           int'(addr[8:2]) < WT_ENTRIES;
+  endfunction
+
+  function automatic logic [31:0] reset_value(input logic [11:0] addr);
+    case (addr)
+      ADDR_ID:          return ID_VALUE;
+      ADDR_GEOMETRY:    return {4'h0, 12'd2160, 11'h0, 5'd20};
+      ADDR_CENTER:      return {4'h0, 12'd1080, 4'h0, 12'd1920};
+      ADDR_FOCAL:       return 32'h001F_4000;
+      ADDR_INV_FOCAL:   return 32'h0020_C49B;
+      ADDR_LINE_STEP:   return 32'd1864;
+      ADDR_ROW_OFFSET1: return 32'd16;
+      ADDR_ROW_OFFSET2: return 32'd32;
+      ADDR_GAIN0:       return 32'h0000_0100;
+      ADDR_GAIN1:       return 32'h0000_0800;
+      ADDR_GAIN2:       return 32'h0000_4000;
+      ADDR_DEBUG:       return 32'h0000_0003;
+      default:          return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] write_mask(input logic [11:0] addr);
+    if (is_table(addr))
+      return 32'h0000_00FF;
+    case (addr)
+      ADDR_CTRL:         return 32'h0000_0001;
+      ADDR_IRQ_ENABLE:   return 32'h0000_000E;
+      ADDR_GEOMETRY:     return 32'h0FFF_001F;
+      ADDR_CENTER:       return 32'h0FFF_0FFF;
+      ADDR_FOCAL:        return 32'h007F_FFFF;
+      ADDR_INV_FOCAL:    return 32'h007F_FFFF;
+      ADDR_TRACK_ORIGIN: return 32'h007F_FFFF;
+      ADDR_LINE_STEP:    return 32'h0000_FFFF;
+      ADDR_ROW_OFFSET0:  return 32'h0000_0FFF;
+      ADDR_ROW_OFFSET1:  return 32'h0000_0FFF;
+      ADDR_ROW_OFFSET2:  return 32'h0000_0FFF;
+      ADDR_GAIN0:        return 32'h0000_FFFF;
+      ADDR_GAIN1:        return 32'h0000_FFFF;
+      ADDR_GAIN2:        return 32'h0000_FFFF;
+      ADDR_DEBUG:        return 32'h0000_0003;
+      default:           return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void shadow_reset();
+    for (int i = 0; i < 1024; i++)
+      shadow[i] = reset_value(12'(i << 2));
+  endfunction
+
+  function automatic void shadow_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] mask;
+    mask = write_mask(addr);
+    if (mask != 0)
+      shadow[addr[11:2]] = data & mask;
+  endfunction
+
+  function automatic logic [11:0] table_address(input int table_index, input int entry);
+    return 12'(ADDR_WT0 + 12'h200 * table_index + 4 * entry);
+  endfunction
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.926;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    wait (seed_ready);
+    #(pclk_phase_ns);
+    forever begin
+      pclk = 1;
+      #(PCLK_NS / 2.0);
+      pclk = 0;
+      #(PCLK_NS / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Core clock monitors and stream drivers
+  // ==========================================================================
+
+  bit gyro_ready_seen;
+
+  always @(posedge clk) begin
+    bit moved;
+    int latency;
+    int lane;
+
+    cycle = cycle + 1;
+    moved = 0;
+
+    // Core reset window
+    if (!rst_n) begin
+      core_low_edges  = core_low_edges + 1;
+      core_high_edges = 0;
+      core_reset_seen = 1;
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < 1000)
+        core_high_edges = core_high_edges + 1;
+    end
+    if ((!rst_n && core_low_edges >= 2) || (rst_n && core_reset_seen && core_high_edges <= 3)) begin
+      if (sin_ready || gyro_ready || mout_valid || dbg_coord_valid || dbg_sample_valid)
+        fail($sformatf("core reset: sin_ready %b gyro_ready %b mout_valid %b dbg %b%b not low",
+                       sin_ready, gyro_ready, mout_valid, dbg_coord_valid, dbg_sample_valid));
+    end
+    if (!rst_n)
+      gyro_ready_seen = 0;
+    else if (gyro_ready)
+      gyro_ready_seen = 1;
+    if (rst_n && core_reset_seen && core_high_edges == GYRO_READY_CYCLES + 1 && !gyro_ready_seen)
+      fail("gyro_ready did not rise within 4 clk cycles after rst_n rose");
+    if (rst_n && sin_ready && !sin_ready_allowed)
+      fail("sin_ready high while CTRL.ENABLE was never set for a frame");
+
+    if (rst_n) begin
+      // Input beats
+      if (sin_valid && sin_ready) begin
+        in_index = in_index + 1;
+        moved    = 1;
+      end
+
+      // Output pixels
+      if (hold_pending && !(mout_valid && mout_data == hold_data))
+        fail("mout_valid or mout_data changed while mout_ready was low");
+      if (mout_valid && mout_ready) begin
+        moved = 1;
+        if (!out_armed)
+          fail($sformatf("pixel %06x sent while no pixel is expected", mout_data));
+        else if (out_index >= total_pixels)
+          fail($sformatf("extra pixel %06x after the %0d expected", mout_data, total_pixels));
+        else if (mout_data !== mout_mem[out_index])
+          fail($sformatf("pixel %0d (frame-relative row %0d, column %0d): got %06x, expected %06x",
+                         out_index, out_index / ROW_PIXELS, out_index % ROW_PIXELS,
+                         mout_data, mout_mem[out_index]));
+        if (out_index == BAND_FIRST_ROW * ROW_PIXELS)
+          mark_band_first = cycle;
+        if (out_index == (BAND_FIRST_ROW + BAND_ROWS) * ROW_PIXELS)
+          mark_band_last = cycle;
+        if (out_index == first_rows * ROW_PIXELS - 1)
+          mark_stripe_end = cycle;
+        if (out_index == first_rows * ROW_PIXELS)
+          mark_stripe_next = cycle;
+        mark_last_pixel = cycle;
+        out_index = out_index + 1;
+      end
+      hold_pending = mout_valid && !mout_ready;
+      hold_data    = mout_data;
+
+      // Debug strobes, sample before coordinate so that a full pipeline pairs in order
+      if (dbg_sample_valid) begin
+        if (dbg_count == 0)
+          fail("dbg_sample_valid without an earlier dbg_coord_valid");
+        latency   = int'(cycle - dbg_queue[dbg_head]);
+        dbg_head  = (dbg_head + 1) % DEBUG_QUEUE;
+        dbg_count = dbg_count - 1;
+        dbg_pairs = dbg_pairs + 1;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > LATENCY_LIMIT)
+          fail($sformatf("sample latency %0d cycles, above %0d", latency, LATENCY_LIMIT));
+      end
+      if (dbg_coord_valid) begin
+        if (dbg_count == DEBUG_QUEUE)
+          fail("more than 64 coordinates without a sample");
+        dbg_queue[(dbg_head + dbg_count) % DEBUG_QUEUE] = cycle;
+        dbg_count  = dbg_count + 1;
+        dbg_coords = dbg_coords + 1;
+        if (dbg_sel_known && dbg_sel < 3) begin
+          lane = dbg_sel;
+          cover_col[lane][dbg_coord_col[2:0]] = 1;
+          cover_word[lane][dbg_coord_col[3]]  = 1;
+          cover_row[lane][dbg_coord_slot[1]]  = 1;
+          if (dbg_coord_slot >= 30)
+            cover_wrap[lane] = 1;
+        end
+      end
+      if (dbg_sel_known && dbg_sel == 3 && (dbg_coord_valid || dbg_sample_valid))
+        fail("debug strobe while DEBUG.SEL is 3");
+    end else begin
+      hold_pending = 0;
+    end
+
+    // Progress
+    if (moved)
+      idle_cycles = 0;
+    else if (progress_armed && out_index < total_pixels) begin
+      idle_cycles = idle_cycles + 1;
+      if (idle_cycles > PROGRESS_LIMIT)
+        fail($sformatf("no transfer for %0d cycles: beats %0d of %0d, pixels %0d of %0d, sin_ready %b, mout_valid %b",
+                       PROGRESS_LIMIT, in_index, total_beats, out_index, total_pixels,
+                       sin_ready, mout_valid));
+    end
+
+    // Next beat and ready
+    if (cycle % 64 == 0) begin
+      sin_percent_now   = sin_random   ? sin_percent   + random_below(101 - sin_percent)   : 100;
+      ready_percent_now = ready_random ? ready_percent + random_below(101 - ready_percent) : 100;
+    end
+    if (!stream_on)
+      sin_valid <= 0;
+    else if (sin_valid && !(rst_n && sin_ready))
+      ;
+    else if (in_index < total_beats && random_below(100) < sin_percent_now) begin
+      sin_valid <= 1;
+      sin_data  <= sin_mem[in_index];
+    end else
+      sin_valid <= 0;
+    mout_ready <= random_below(100) < ready_percent_now;
+  end
+
+  // ==========================================================================
+  // APB clock monitors
+  // ==========================================================================
+
+  always @(posedge pclk) begin
+    last_pclk_rise = $realtime;
+    if (!presetn) begin
+      apb_low_edges  = apb_low_edges + 1;
+      apb_high_edges = 0;
+      apb_reset_seen = 1;
+    end else begin
+      apb_low_edges = 0;
+      if (apb_high_edges < 1000)
+        apb_high_edges = apb_high_edges + 1;
+    end
+    if ((!presetn && apb_low_edges >= 2) || (presetn && apb_reset_seen && apb_high_edges <= 3)) begin
+      if (apb_pready || apb_pslverr || apb_prdata != 0 || apb_irq)
+        fail($sformatf("APB reset: pready %b pslverr %b prdata %08x irq %b not 0",
+                       apb_pready, apb_pslverr, apb_prdata, apb_irq));
+    end else if (presetn && apb_reset_seen && apb_pready && !(apb_psel && apb_penable))
+      fail("apb_pready high outside an access phase");
+  end
+
+  // ==========================================================================
+  // Timing helpers
+  // ==========================================================================
+
+  // Release resets and start asynchronous accesses well clear of both clocks'
+  // rising edges, so that zero-delay simulation gives no race at the pins.
+  task automatic settle();
+    real since;
+    forever begin
+      @(negedge clk);
+      #(0.1);
+      since = $realtime - last_pclk_rise;
+      if (since > 0.3 && since < PCLK_NS - 0.3)
+        break;
+    end
+  endtask
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_pclk(input int count);
+    repeat (count) @(posedge pclk);
+  endtask
+
+  task automatic hold_reset();
+    real remaining;
+    remaining = reset_asserted_at + reset_min_ns - $realtime;
+    if (remaining > 0.0)
+      #(remaining);
+  endtask
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  // One access; now = 1 raises apb_psel at once instead of after the next edge.
+  task automatic apb_access(input bit write, input logic [11:0] addr,
+                            input logic [31:0] wdata, input bit now);
+    if (apb_active)
+      fail("testbench issued two APB accesses at once");
+    apb_done  = 0;
+    apb_err   = 0;
+    apb_rdata = '0;
+    apb_edges = 0;
+    apb_abort = 0;
+    if (!now) begin
+      @(posedge pclk);
+      #(DRIVE_NS);
+    end
+    apb_active  = 1;
+    apb_psel    = 1;
+    apb_penable = 0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = wdata;
+    forever begin
+      @(posedge pclk);
+      apb_edges = apb_edges + 1;
+      if (apb_abort)
+        break;
+      if (apb_penable && apb_pready) begin
+        apb_rdata = apb_prdata;
+        apb_err   = apb_pslverr;
+        apb_done  = 1;
+        break;
+      end
+      if (apb_edges > APB_TIMEOUT_EDGES)
+        fail($sformatf("APB %s of %03x got no apb_pready", write ? "write" : "read", addr));
+      #(DRIVE_NS);
+      if (!apb_abort)
+        apb_penable = 1;
+    end
+    #(DRIVE_NS);
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_active  = 0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    apb_access(1, addr, data, 0);
+    if (apb_err)
+      fail($sformatf("APB write of %08x to %03x completed with apb_pslverr", data, addr));
+    shadow_write(addr, data);
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    apb_access(0, addr, '0, 0);
+    if (apb_err)
+      fail($sformatf("APB read of %03x completed with apb_pslverr", addr));
+    data = apb_rdata;
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %03x read %08x, expected %08x", what, addr, data, expected));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] addr,
+                                  input logic [31:0] data, input string what);
+    apb_access(write, addr, data, 0);
+    if (!apb_err)
+      fail($sformatf("%s: %s of %03x completed without apb_pslverr", what,
+                     write ? "write" : "read", addr));
+    if (!write && apb_rdata != 0)
+      fail($sformatf("%s: read of %03x with apb_pslverr returned %08x", what, addr, apb_rdata));
+  endtask
+
+  task automatic expect_irq(input logic level, input int edges, input string what);
+    for (int i = 0; i <= edges; i++) begin
+      if (apb_irq === level)
+        return;
+      @(posedge pclk);
+    end
+    fail($sformatf("apb_irq not %b within %0d pclk cycles %s", level, edges, what));
+  endtask
+
+  task automatic check_reset_values(input string what);
+    logic [11:0] addr;
+    for (int i = 0; i < REGISTER_COUNT; i++)
+      apb_expect(REGISTERS[i], reset_value(REGISTERS[i]), what);
+    for (int t = 0; t < 3; t++)
+      for (int i = 0; i < TABLE_SAMPLES; i++) begin
+        addr = table_address(t, TABLE_INDICES[i]);
+        apb_expect(addr, 32'h0, what);
+      end
+  endtask
+
+  task automatic check_configuration(input string what);
+    for (int i = 0; i < CONFIG_COUNT; i++)
+      apb_expect(CONFIG_REGISTERS[i], shadow[CONFIG_REGISTERS[i][11:2]], what);
+  endtask
+
+  task automatic check_tables(input string what);
+    logic [11:0] addr;
+    for (int t = 0; t < 3; t++)
+      for (int i = 0; i < WT_ENTRIES; i++) begin
+        addr = table_address(t, i);
+        apb_expect(addr, shadow[addr[11:2]], what);
+      end
+  endtask
+
+  task automatic wait_core_visible();
+    logic [31:0] bridge;
+    for (int i = 0; i < 20; i++) begin
+      apb_read(ADDR_BRIDGE, bridge);
+      if (bridge == 0)
+        return;
+    end
+    fail("BRIDGE.CORE_RESET stayed 1 after rst_n rose");
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset_effects();
+    stream_on         = 0;
+    out_armed         = 0;
+    progress_armed    = 0;
+    sin_ready_allowed = 0;
+    dbg_sel_known     = 1;
+    dbg_sel           = 3;
+    dbg_head          = 0;
+    dbg_count         = 0;
+    shadow_reset();
+  endtask
+
+  task automatic abort_apb_master();
+    apb_abort   = 1;
+    apb_psel    = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic reset_both_idle();
+    #(DRIVE_NS);
+    rst_n   = 0;
+    presetn = 0;
+    abort_apb_master();
+    core_reset_effects();
+    #(2.0 * reset_min_ns);
+    settle();
+    rst_n   = 1;
+    presetn = 1;
+    wait_pclk(8);
+    wait_clk(8);
+  endtask
+
+  // Core reset with an access in flight. The access starts at the pclk edge
+  // before edge 0 and rst_n falls after edge 'edge_index' (-1: before edge 0).
+  task automatic core_reset_during_access(input logic [11:0] addr, input logic [31:0] data,
+                                          input int edge_index, output bit caught);
+    bit ready_at_assert;
+    bit done_at_assert;
+    fork
+      apb_access(1, addr, data, 0);
+      begin
+        wait (apb_active);
+        if (edge_index < 0)
+          #(0.5);
+        else begin
+          wait_pclk(edge_index + 1);
+          #(1.3 + 2.4 * random_unit());
+        end
+        ready_at_assert   = apb_pready;
+        done_at_assert    = apb_done || !apb_active;
+        rst_n             = 0;
+        reset_asserted_at = $realtime;
+        core_reset_effects();
+      end
+    join
+    caught = !done_at_assert && !ready_at_assert;
+    if (done_at_assert && apb_err)
+      fail($sformatf("write to %03x completed before rst_n fell but with apb_pslverr", addr));
+    if (caught && !apb_err)
+      fail($sformatf("write to %03x in flight at rst_n completed without apb_pslverr", addr));
+  endtask
+
+  // Release rst_n with an access to a core register already selected in the
+  // first pclk cycle after the release.
+  task automatic release_core_with_access();
+    settle();
+    rst_n = 1;
+    apb_access(0, ADDR_CTRL, '0, 1);
+    if (!apb_err)
+      fail("read of CTRL starting in the first pclk cycle after rst_n rose completed without apb_pslverr");
+    if (apb_rdata != 0)
+      fail("read of CTRL with apb_pslverr returned data");
+    wait_core_visible();
+  endtask
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  task automatic load_file(input string name, input int expected, output int lines);
+    lines = count_lines({case_dir, "/", name});
+    if (lines < 0)
+      fail($sformatf("case file %s/%s is missing", case_dir, name));
+    if (lines != expected)
+      fail($sformatf("case file %s/%s has %0d lines, meta.hex gives %0d", case_dir, name, lines, expected));
+  endtask
+
+  task automatic load_case();
+    int lines;
+    int regs_total;
+    int rows;
+    int stripes;
+    logic [11:0] addr;
+    logic [31:0] data;
+
+    case_dir = {"tests/cases/", case_name};
+    lines = count_lines({case_dir, "/meta.hex"});
+    if (lines < 6)
+      fail($sformatf("case %s has no usable meta.hex", case_name));
+    $readmemh({case_dir, "/meta.hex"}, meta_mem, 0, lines - 1);
+    frames = int'(meta_mem[0]);
+    if (frames < 1 || frames > MAX_FRAMES || lines != 4 * frames + 2)
+      fail($sformatf("meta.hex of %s gives %0d frames in %0d lines", case_name, frames, lines));
+
+    total_regs   = 0;
+    total_gyro   = 0;
+    total_beats  = 0;
+    total_pixels = 0;
+    for (int f = 0; f < frames; f++) begin
+      regs_count[f]  = int'(meta_mem[1 + 4 * f]);
+      gyro_count[f]  = int'(meta_mem[2 + 4 * f]);
+      beat_count[f]  = int'(meta_mem[3 + 4 * f]);
+      pixel_count[f] = int'(meta_mem[4 + 4 * f]);
+      regs_first[f]  = total_regs;
+      gyro_first[f]  = total_gyro;
+      total_regs     = total_regs + regs_count[f];
+      total_gyro     = total_gyro + gyro_count[f];
+      total_beats    = total_beats + beat_count[f];
+      total_pixels   = total_pixels + pixel_count[f];
+    end
+    expected_status = meta_mem[1 + 4 * frames];
+    if ((expected_status & ~32'hC) != 0)
+      fail($sformatf("meta.hex of %s expects STATUS bits %08x outside 3:2", case_name, expected_status));
+    if (total_regs > MAX_REGS || total_gyro > MAX_GYRO || total_beats > MAX_BEATS || total_pixels > MAX_PIXELS)
+      fail($sformatf("case %s is larger than the testbench holds", case_name));
+
+    load_file("regs.hex", total_regs, lines);
+    load_file("gyro.hex", total_gyro, lines);
+    load_file("sin.hex", total_beats, lines);
+    load_file("mout.hex", total_pixels, lines);
+    if (total_regs > 0)
+      $readmemh({case_dir, "/regs.hex"}, regs_mem, 0, total_regs - 1);
+    if (total_gyro > 0)
+      $readmemh({case_dir, "/gyro.hex"}, gyro_mem, 0, total_gyro - 1);
+    if (total_beats > 0)
+      $readmemh({case_dir, "/sin.hex"}, sin_mem, 0, total_beats - 1);
+    if (total_pixels > 0)
+      $readmemh({case_dir, "/mout.hex"}, mout_mem, 0, total_pixels - 1);
+
+    // Geometry of each frame from the writes up to it
+    rows       = 2160;
+    stripes    = 20;
+    regs_total = 0;
+    for (int f = 0; f < frames; f++) begin
+      for (int i = regs_first[f]; i < regs_first[f] + regs_count[f]; i++) begin
+        {addr, data} = regs_mem[i];
+        if (addr == ADDR_GEOMETRY) begin
+          rows    = int'(data[27:16]);
+          stripes = int'(data[4:0]);
+        end
+      end
+      if (f == 0) begin
+        first_rows    = rows;
+        first_stripes = stripes;
+      end
+      if (pixel_count[f] != ROW_PIXELS * rows * stripes || beat_count[f] != ROW_PIXELS * rows * stripes)
+        fail($sformatf("frame %0d of %s: %0d beats and %0d pixels for %0d rows of %0d stripes",
+                       f, case_name, beat_count[f], pixel_count[f], rows, stripes));
+    end
+  endtask
+
+  // ==========================================================================
+  // Case flow
+  // ==========================================================================
+
+  task automatic apply_writes(input int frame);
+    logic [11:0] addr;
+    logic [31:0] data;
+    for (int i = regs_first[frame]; i < regs_first[frame] + regs_count[frame]; i++) begin
+      {addr, data} = regs_mem[i];
+      if (addr == ADDR_CTRL && data[0])
+        sin_ready_allowed = 1;
+      apb_write(addr, data);
+    end
+  endtask
+
+  task automatic send_gyro(input int first, input int count);
+    int waited;
+    for (int i = first; i < first + count; i++) begin
+      @(posedge clk);
+      gyro_valid <= 1;
+      gyro_data  <= gyro_mem[i];
+      waited = 0;
+      do begin
+        @(posedge clk);
+        waited++;
+        if (waited > 20000)
+          fail($sformatf("gyro record %0d not taken", i));
+      end while (!(rst_n && gyro_ready));
+      gyro_valid <= 0;
+    end
+  endtask
+
+  task automatic wait_gyro_idle();
+    int waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      if (waited > 20000)
+        fail("gyro_ready stayed low after the last record");
+    end while (!gyro_ready);
+  endtask
+
+  // Frame f has started once its commit has been taken and f frames are done.
+  task automatic wait_frame_started(input int frame);
+    logic [31:0] ctrl;
+    logic [31:0] count;
+    for (int i = 0; i < POLL_LIMIT; i++) begin
+      apb_read(ADDR_CTRL, ctrl);
+      if (ctrl[0] !== shadow[ADDR_CTRL[11:2]][0] || ctrl[31:2] != 0)
+        fail($sformatf("CTRL read %08x with ENABLE written as %0d", ctrl, shadow[ADDR_CTRL[11:2]][0]));
+      if (!ctrl[1]) begin
+        apb_read(ADDR_FRAME_COUNT, count);
+        if (int'(count) >= frame)
+          return;
+      end
+    end
+    fail($sformatf("frame %0d did not start", frame));
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    for (int i = 0; i < POLL_LIMIT; i++) begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[0])
+        return;
+    end
+    fail("STATUS.BUSY stayed 1 after the last pixel");
+  endtask
+
+  task automatic begin_pass();
+    in_index       = 0;
+    out_index      = 0;
+    idle_cycles    = 0;
+    hold_pending   = 0;
+    dbg_head       = 0;
+    dbg_count      = 0;
+    dbg_coords     = 0;
+    mark_start     = -1;
+    mark_band_first  = -1;
+    mark_band_last   = -1;
+    mark_stripe_end  = -1;
+    mark_stripe_next = -1;
+    mark_last_pixel  = -1;
+    out_armed      = 1;
+    stream_on      = 1;
+  endtask
+
+  task automatic run_pass(output bit cut);
+    logic [31:0] ctrl;
+    cut = 0;
+    begin_pass();
+
+    // Frame 0 setup
+    apply_writes(0);
+    send_gyro(gyro_first[0], gyro_count[0]);
+    wait_gyro_idle();
+    hook_before_start();
+
+    // Start
+    sin_ready_allowed = 1;
+    apb_write(ADDR_CTRL, 32'h3);
+    mark_start     = cycle;
+    progress_armed = 1;
+
+    // Staged writes and records of the next frame, early in the frame before it
+    for (int f = 1; f < frames; f++) begin
+      wait_frame_started(f - 1);
+      fork
+        apply_writes(f);
+        send_gyro(gyro_first[f], gyro_count[f]);
+      join
+      apb_read(ADDR_CTRL, ctrl);
+      if (ctrl != 32'h3)
+        fail($sformatf("CTRL read %08x after the staged writes of frame %0d, expected a pending commit", ctrl, f));
+      hook_staged(f);
+    end
+
+    // Last frame
+    wait_frame_started(frames - 1);
+    apb_write(ADDR_CTRL, 32'h0);
+    hook_last_frame(cut);
+    if (cut)
+      return;
+
+    // Drain
+    while (out_index < total_pixels)
+      @(posedge clk);
+    wait_idle();
+    sin_ready_allowed = 0;
+    progress_armed    = 0;
+    end_checks();
+  endtask
+
+  task automatic end_checks();
+    logic [31:0] status;
+    wait_clk(300);
+    if (in_index != total_beats)
+      fail($sformatf("frame ended with %0d of %0d input beats taken", in_index, total_beats));
+    if (out_index != total_pixels)
+      fail($sformatf("%0d pixels of %0d", out_index, total_pixels));
+    apb_expect(ADDR_STATUS, expected_status | 32'h2, "STATUS after the last frame");
+    apb_expect(ADDR_FRAME_COUNT, 32'(frames), "FRAME_COUNT after the last frame");
+    apb_expect(ADDR_CTRL, 32'h0, "CTRL after the last frame");
+    if (dbg_count != 0)
+      fail($sformatf("%0d debug coordinates without a sample", dbg_count));
+  endtask
+
+  // ==========================================================================
+  // Test hooks
+  // ==========================================================================
+
+  task automatic hook_before_start();
+    case (test_name)
+      "align": begin
+        apb_write(ADDR_DEBUG, 32'h0);
+        dbg_sel_known = 1;
+        dbg_sel       = 0;
+      end
+      "apb",
+      "reset_apb": begin
+        apb_write(ADDR_IRQ_ENABLE, 32'h2);
+        expect_irq(0, 0, "before the first frame");
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic hook_staged(input int frame);
+    if (test_name == "apb") begin
+      // A second commit while one is pending gives one commit
+      apb_write(ADDR_CTRL, 32'h3);
+      apb_expect(ADDR_CTRL, 32'h3, "CTRL with a commit pending");
+    end
+  endtask
+
+  task automatic hook_last_frame(output bit cut);
+    cut = 0;
+    case (test_name)
+      "align":      align_last_frame();
+      "apb":        apb_last_frame();
+      "reset_apb":  apb_reset_trials(1);
+      "reset_core",
+      "reset_both": begin
+        if (cut_kind != CUT_NONE) begin
+          cut_traffic();
+          cut = 1;
+        end
+      end
+      default: ;
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Alignment
+  // ==========================================================================
+
+  task automatic select_lane(input int lane);
+    dbg_sel_known = 0;
+    apb_write(ADDR_DEBUG, 32'(lane));
+    dbg_sel       = lane;
+    dbg_sel_known = 1;
+  endtask
+
+  task automatic align_last_frame();
+    while (out_index < total_pixels / 3)
+      @(posedge clk);
+    select_lane(1);
+    while (out_index < 2 * total_pixels / 3)
+      @(posedge clk);
+    select_lane(2);
+  endtask
+
+  task automatic align_checks();
+    longint positions;
+    bit     wrapped;
+    positions = longint'(total_pixels) / ROW_PIXELS * ROW_POSITIONS;
+    if (dbg_pairs == 0)
+      fail("no debug coordinate and sample pair was seen");
+    if (dbg_coords != positions)
+      fail($sformatf("%0d debug coordinates for %0d positions", dbg_coords, positions));
+    wrapped = 0;
+    for (int lane = 0; lane < 3; lane++) begin
+      for (int i = 0; i < 8; i++)
+        if (!cover_col[lane][i])
+          fail($sformatf("lane %0d: no coordinate with column bits 2:0 = %0d", lane, i));
+      for (int i = 0; i < 2; i++) begin
+        if (!cover_word[lane][i])
+          fail($sformatf("lane %0d: no coordinate with column bit 3 = %0d", lane, i));
+        if (!cover_row[lane][i])
+          fail($sformatf("lane %0d: no coordinate with slot bit 1 = %0d", lane, i));
+      end
+      wrapped = wrapped | cover_wrap[lane];
+    end
+    if (!wrapped)
+      fail("no coordinate in slot 30 or 31, so the ring wrap was not seen");
+    $display("sample latency %0d to %0d cycles over %0d pairs, ring wrap seen in lanes %b%b%b",
+             latency_min, latency_max, dbg_pairs, cover_wrap[2], cover_wrap[1], cover_wrap[0]);
+    $display("FIGURE sample_latency_cycles %0d", latency_max);
+  endtask
+
+  // ==========================================================================
+  // Register interface
+  // ==========================================================================
+
+  task automatic apb_register_checks();
+    logic [11:0] addr;
+    logic [31:0] data;
+
+    // Reset values and aliases of the byte address
+    check_reset_values("reset value");
+    apb_expect(12'h003, ID_VALUE, "ID with address bits 1:0 set");
+    apb_expect(12'h01E, 32'h0, "FRAME_COUNT with address bits 1:0 set");
+
+    // Read and write
+    for (int i = 0; i < CONFIG_COUNT; i++) begin
+      addr = CONFIG_REGISTERS[i];
+      if (addr == ADDR_GEOMETRY) begin
+        apb_write(addr, 32'hF000_FFE0 | {4'h0, 12'd2158, 16'd19});
+        apb_expect(addr, shadow[addr[11:2]], "GEOMETRY");
+        apb_write(addr, {4'h0, 12'd8, 16'd1});
+        apb_expect(addr, shadow[addr[11:2]], "GEOMETRY");
+      end else begin
+        apb_write(addr, 32'hFFFF_FFFF ^ (addr == ADDR_DEBUG ? 32'h3 : 32'h0));
+        apb_expect(addr, shadow[addr[11:2]], "register after writing ones");
+        apb_write(addr, 32'hA5A5_A5A5 ^ 32'(addr));
+        apb_expect(addr, shadow[addr[11:2]], "register after writing a pattern");
+      end
+    end
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFC);
+    apb_expect(ADDR_CTRL, 32'h0, "CTRL after writing ones outside ENABLE and COMMIT");
+    apb_write(ADDR_CTRL, 32'h2);
+    apb_expect(ADDR_CTRL, 32'h2, "CTRL with a commit pending and ENABLE 0");
+    apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    apb_expect(ADDR_STATUS, 32'h0, "STATUS after writing ones while idle");
+    expect_irq(0, 0, "with STATUS clear and every enable set");
+
+    // Read-only registers
+    apb_access(1, ADDR_ID, 32'h0, 0);
+    apb_access(1, ADDR_BRIDGE, 32'hFFFF_FFFF, 0);
+    apb_access(1, ADDR_FRAME_COUNT, 32'hFFFF_FFFF, 0);
+    apb_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    apb_expect(ADDR_BRIDGE, 32'h0, "BRIDGE after a write");
+    apb_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after a write");
+
+    // Table entries on every address bit
+    for (int t = 0; t < 3; t++)
+      for (int i = 0; i < TABLE_SAMPLES; i++) begin
+        addr = table_address(t, TABLE_INDICES[i]);
+        apb_write(addr, 32'hFFFF_FF00 | 32'((t * 73 + i * 29 + 1) & 8'hFF));
+      end
+
+    // Unknown addresses and entries beyond the tables
+    for (int i = 0; i < ERROR_COUNT; i++) begin
+      apb_expect_error(1, ERROR_ADDRESSES[i], 32'hFFFF_FFFF, "unknown address");
+      apb_expect_error(0, ERROR_ADDRESSES[i], 32'h0, "unknown address");
+    end
+
+    // Nothing written above aliases another entry
+    for (int t = 0; t < 3; t++)
+      for (int i = 0; i < WT_ENTRIES; i++) begin
+        addr = table_address(t, i);
+        apb_expect(addr, shadow[addr[11:2]], "table entry");
+      end
+    check_configuration("register after the error accesses");
+
+    // Every written register returns to its reset value
+    reset_both_idle();
+    check_reset_values("reset value after a reset of written registers");
+  endtask
+
+  task automatic apb_last_frame();
+    logic [31:0] status;
+    logic [11:0] addr;
+    bit          refused_write;
+    bit          refused_read;
+    bit          refused_last;
+    logic [31:0] refused_data;
+
+    // Tables are closed while BUSY is 1, checked between two reads of BUSY
+    apb_read(ADDR_STATUS, status);
+    if (!status[0])
+      fail("STATUS.BUSY read 0 during a frame");
+    if (frames > 1 && !status[1])
+      fail("STATUS.FRAME_DONE read 0 after the first frame");
+    addr = table_address(1, 3);
+    apb_access(1, addr, ~shadow[addr[11:2]], 0);
+    refused_write = apb_err;
+    apb_access(0, addr, '0, 0);
+    refused_read  = apb_err;
+    refused_data  = apb_rdata;
+    addr = table_address(2, WT_ENTRIES - 1);
+    apb_access(1, addr, ~shadow[addr[11:2]], 0);
+    refused_last  = apb_err;
+    apb_read(ADDR_STATUS, status);
+    if (!status[0])
+      fail("the frame ended before the table accesses during BUSY were checked");
+    if (!refused_write || !refused_last)
+      fail("table write while BUSY completed without apb_pslverr");
+    if (!refused_read || refused_data != 0)
+      fail($sformatf("table read while BUSY gave apb_pslverr %b and data %08x", refused_read, refused_data));
+
+    // A staged write without a commit changes only the staged value
+    apb_write(ADDR_LINE_STEP, shadow[ADDR_LINE_STEP[11:2]] ^ 32'h0000_5A5A);
+    apb_expect(ADDR_LINE_STEP, shadow[ADDR_LINE_STEP[11:2]], "staged LINE_STEP during a frame");
+    apb_expect(ADDR_CTRL, 32'h0, "CTRL after ENABLE was cleared during the last frame");
+
+    // Interrupt from the first frame, cleared during the last one
+    if (frames > 1) begin
+      expect_irq(1, IRQ_RISE_EDGES, "with FRAME_DONE set and enabled");
+      apb_write(ADDR_STATUS, 32'h2);
+      apb_read(ADDR_STATUS, status);
+      if (status[0] && status[1])
+        fail("FRAME_DONE still set after the clearing write during a frame");
+      if (status[0])
+        expect_irq(0, IRQ_FALL_EDGES, "after FRAME_DONE was cleared");
+    end
+  endtask
+
+  task automatic apb_end_checks();
+    logic [11:0] addr;
+    logic [3:0]  clamps;
+
+    clamps = expected_status[3:0];
+    expect_irq(1, IRQ_RISE_EDGES, "after the last FRAME_DONE");
+    apb_write(ADDR_IRQ_ENABLE, 32'h0);
+    expect_irq(0, IRQ_FALL_EDGES, "after IRQ_ENABLE was cleared");
+    apb_expect(ADDR_STATUS, expected_status | 32'h2, "STATUS after IRQ_ENABLE was cleared");
+    apb_write(ADDR_IRQ_ENABLE, 32'h2);
+    expect_irq(1, IRQ_RISE_EDGES, "after IRQ_ENABLE was set again");
+
+    // Clearing by writing ones
+    apb_write(ADDR_STATUS, 32'h0);
+    apb_expect(ADDR_STATUS, expected_status | 32'h2, "STATUS after writing 0");
+    apb_write(ADDR_STATUS, 32'h1);
+    apb_expect(ADDR_STATUS, expected_status | 32'h2, "STATUS after writing 1 to BUSY");
+    apb_write(ADDR_STATUS, 32'h2);
+    expect_irq(0, IRQ_FALL_EDGES, "after FRAME_DONE was cleared");
+    apb_expect(ADDR_STATUS, expected_status, "STATUS after clearing FRAME_DONE");
+    if (clamps != 0) begin
+      apb_write(ADDR_IRQ_ENABLE, 32'hC);
+      expect_irq(1, IRQ_RISE_EDGES, "with a clamp bit set and enabled");
+      apb_write(ADDR_STATUS, 32'hC);
+      expect_irq(0, IRQ_FALL_EDGES, "after the clamp bits were cleared");
+    end
+    apb_expect(ADDR_STATUS, 32'h0, "STATUS after clearing every bit");
+
+    // Tables kept the frame-0 load, and open again while idle
+    check_tables("table entry after a frame with refused writes");
+    addr = table_address(1, 3);
+    apb_write(addr, ~shadow[addr[11:2]]);
+    apb_expect(addr, shadow[addr[11:2]], "table entry written while idle");
+    check_configuration("staged register after the run");
+  endtask
+
+  // ==========================================================================
+  // Resets in mid-traffic
+  // ==========================================================================
+
+  // The length of an uninterrupted crossing transfer, in pclk edges from the
+  // edge that first sees apb_psel to the edge that completes it
+  task automatic measure_transfer(input logic [11:0] addr);
+    apb_access(0, addr, '0, 0);
+    if (apb_err)
+      fail($sformatf("read of %03x completed with apb_pslverr", addr));
+    apb_transfer_edges = apb_edges - 1;
+    if (apb_transfer_edges < 1)
+      fail("crossing transfer completed without a wait state");
+  endtask
+
+  // presetn in every cycle of writes and reads to a clk register while the
+  // frame runs; the trials continue after the frame if it is too short.
+  task automatic apb_reset_trials(input bit in_frame);
+    logic [31:0] value;
+    logic [31:0] written;
+    int          during_frame;
+    int          trials;
+    bit          write;
+    bit          done_at_assert;
+
+    apb_read(ADDR_TRACK_ORIGIN, value);
+    measure_transfer(ADDR_TRACK_ORIGIN);
+    during_frame = 0;
+    trials       = 0;
+    for (int kind = 0; kind < 2; kind++)
+      for (int k = -1; k <= apb_transfer_edges; k++) begin
+        write   = kind == 0;
+        written = 32'(next_random()) & 32'h007F_FFFF;
+        if (written == value)
+          written = written ^ 32'h1;
+        fork
+          apb_access(write, ADDR_TRACK_ORIGIN, written, 0);
+          begin
+            wait (apb_active);
+            if (k < 0)
+              #(0.5);
+            else begin
+              wait_pclk(k + 1);
+              #(1.3 + 2.4 * random_unit());
+            end
+            done_at_assert    = apb_done || !apb_active;
+            presetn           = 0;
+            reset_asserted_at = $realtime;
+            if (!done_at_assert)
+              abort_apb_master();
+          end
+        join
+        if (out_index < total_pixels)
+          during_frame++;
+        trials++;
+        if (done_at_assert && apb_err)
+          fail("access completed before presetn fell but with apb_pslverr");
+        if (done_at_assert && !write && apb_rdata != value)
+          fail($sformatf("TRACK_ORIGIN read %08x before presetn fell, expected %08x", apb_rdata, value));
+
+        // The release, with the read-back already selected in its first cycle
+        hold_reset();
+        settle();
+        presetn = 1;
+        apb_access(0, ADDR_TRACK_ORIGIN, '0, 1);
+        if (apb_err)
+          fail("read in the first pclk cycle after presetn rose completed with apb_pslverr");
+        if (write && done_at_assert && apb_rdata != written)
+          fail($sformatf("write completed before presetn fell, TRACK_ORIGIN reads %08x, expected %08x",
+                         apb_rdata, written));
+        if (write && apb_rdata != value && apb_rdata != written)
+          fail($sformatf("write cut by presetn left TRACK_ORIGIN at %08x, neither %08x nor %08x",
+                         apb_rdata, value, written));
+        if (!write && apb_rdata != value)
+          fail($sformatf("read cut by presetn changed TRACK_ORIGIN to %08x from %08x", apb_rdata, value));
+        value = apb_rdata;
+        shadow[ADDR_TRACK_ORIGIN[11:2]] = value;
+      end
+    $display("presetn asserted in %0d cycles of crossing transfers of %0d edges, %0d of them during the frame",
+             trials, apb_transfer_edges, during_frame);
+    if (in_frame && during_frame == 0)
+      fail("no presetn trial fell within the frame");
+  endtask
+
+  // presetn with apb_irq high clears the interrupt output only
+  task automatic apb_reset_with_irq();
+    expect_irq(1, IRQ_RISE_EDGES, "after the frame");
+    #(random_unit() * PCLK_NS);
+    presetn           = 0;
+    reset_asserted_at = $realtime;
+    hold_reset();
+    settle();
+    presetn = 1;
+    apb_access(0, ADDR_STATUS, '0, 1);
+    if (apb_err || apb_rdata != (expected_status | 32'h2))
+      fail($sformatf("STATUS read %08x with apb_pslverr %b after presetn, expected %08x",
+                     apb_rdata, apb_err, expected_status | 32'h2));
+    expect_irq(1, IRQ_RISE_EDGES, "after presetn with FRAME_DONE still set");
+    apb_expect(ADDR_IRQ_ENABLE, 32'h2, "IRQ_ENABLE after presetn");
+  endtask
+
+  // Core reset or both resets at a random point of the frame
+  task automatic cut_traffic();
+    int  point;
+    bit  caught;
+    bit  both;
+    real gap;
+
+    point = total_pixels * (15 + random_below(55)) / 100;
+    while (out_index < point)
+      @(posedge clk);
+    wait_clk(random_below(200));
+    both = cut_kind != CUT_CORE;
+    #(random_unit() * clk_period_ns);
+
+    if (!both) begin
+      core_reset_during_access(ADDR_IRQ_ENABLE, 32'hE, 0, caught);
+      if (!caught)
+        fail("the access meant to be in flight at rst_n had already completed");
+      hold_reset();
+      release_core_with_access();
+    end else begin
+      fork
+        apb_access(1, ADDR_IRQ_ENABLE, 32'hE, 0);
+        begin
+          wait (apb_active);
+          wait_pclk(1 + random_below(3));
+          #(1.3 + 2.4 * random_unit());
+          rst_n             = 0;
+          presetn           = 0;
+          reset_asserted_at = $realtime;
+          abort_apb_master();
+          core_reset_effects();
+        end
+      join
+      hold_reset();
+      release_both(cut_kind == CUT_BOTH_CORE_FIRST);
+    end
+    check_reset_values("reset value after the reset in mid-traffic");
+  endtask
+
+  // Both resets released in the given order, with an access selected in the
+  // first pclk cycle after the later release
+  task automatic release_both(input bit core_first);
+    settle();
+    if (core_first) begin
+      rst_n = 1;
+      wait_pclk(1 + random_below(3));
+      settle();
+      presetn = 1;
+      apb_access(0, ADDR_CTRL, '0, 1);
+      if (apb_err)
+        fail("read of CTRL in the first pclk cycle after presetn rose, with rst_n released first, completed with apb_pslverr");
+      if (apb_rdata != 0)
+        fail($sformatf("CTRL read %08x after both resets", apb_rdata));
+    end else begin
+      presetn = 1;
+      wait_pclk(3 + random_below(3));
+      settle();
+      rst_n = 1;
+      apb_access(0, ADDR_CTRL, '0, 1);
+      if (!apb_err)
+        fail("read of CTRL in the first pclk cycle after rst_n rose, with presetn released first, completed without apb_pslverr");
+    end
+    wait_core_visible();
+  endtask
+
+  // rst_n alone in every cycle of a crossing write while idle
+  task automatic core_reset_trials();
+    bit          caught;
+    logic [31:0] written;
+    measure_transfer(ADDR_GAIN0);
+    for (int k = -1; k <= apb_transfer_edges; k++) begin
+      written = 32'(next_random()) & 32'h0000_FFFF;
+      if (written == reset_value(ADDR_GAIN0))
+        written = written ^ 32'h1;
+      core_reset_during_access(ADDR_GAIN0, written, k, caught);
+      hold_reset();
+      release_core_with_access();
+      apb_expect(ADDR_GAIN0, reset_value(ADDR_GAIN0), "GAIN0 after a write cut by rst_n");
+    end
+  endtask
+
+  // Both resets in every cycle of a crossing write while idle, released in
+  // alternating order
+  task automatic both_reset_trials();
+    logic [31:0] written;
+    measure_transfer(ADDR_GAIN1);
+    for (int k = -1; k <= apb_transfer_edges; k++) begin
+      written = 32'(next_random()) & 32'h0000_FFFF;
+      if (written == reset_value(ADDR_GAIN1))
+        written = written ^ 32'h1;
+      fork
+        apb_access(1, ADDR_GAIN1, written, 0);
+        begin
+          wait (apb_active);
+          if (k < 0)
+            #(0.5);
+          else begin
+            wait_pclk(k + 1);
+            #(1.3 + 2.4 * random_unit());
+          end
+          rst_n             = 0;
+          presetn           = 0;
+          reset_asserted_at = $realtime;
+          if (apb_active && !apb_done)
+            abort_apb_master();
+          core_reset_effects();
+        end
+      join
+      hold_reset();
+      release_both((k & 1) == 0);
+      apb_expect(ADDR_GAIN1, reset_value(ADDR_GAIN1), "GAIN1 after a write cut by both resets");
+    end
+  endtask
+
+  // A long core reset while idle
+  task automatic core_reset_held();
+    #(DRIVE_NS);
+    rst_n = 0;
+    core_reset_effects();
+    wait_pclk(RESET_PCLK_CYCLES);
+    apb_expect(ADDR_BRIDGE, 32'h1, "BRIDGE during a core reset");
+    apb_expect(ADDR_ID, ID_VALUE, "ID during a core reset");
+    apb_expect_error(1, ADDR_DEBUG, 32'h0, "core register write during a core reset");
+    apb_expect_error(0, ADDR_CTRL, 32'h0, "core register read during a core reset");
+    apb_expect_error(0, table_address(0, 0), 32'h0, "table read during a core reset");
+    release_core_with_access();
+    apb_expect(ADDR_DEBUG, reset_value(ADDR_DEBUG), "DEBUG after a write during a core reset");
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  task automatic workload_figures();
+    longint band_cycles;
+    longint band_pixels;
+    longint stripe_start;
+    real    per_pixel;
+    if (mark_band_first < 0 || mark_band_last < 0)
+      fail($sformatf("case %s has %0d rows, too few for a band of rows %0d to %0d",
+                     case_name, first_rows, BAND_FIRST_ROW, BAND_FIRST_ROW + BAND_ROWS));
+    if (mark_stripe_end < 0 || mark_stripe_next < 0)
+      fail($sformatf("case %s has %0d stripes, too few for a stripe start", case_name, first_stripes));
+    band_cycles  = mark_band_last - mark_band_first;
+    band_pixels  = longint'(BAND_ROWS) * ROW_PIXELS;
+    stripe_start = mark_stripe_next - mark_stripe_end;
+    per_pixel    = real'(band_cycles) / real'(band_pixels);
+    $display("band of %0d rows: %0d cycles, %0.3f cycles per pixel; frame of %0d pixels in %0d cycles",
+             BAND_ROWS, band_cycles, per_pixel, total_pixels, mark_last_pixel - mark_start);
+    $display("FIGURE band_cycles %0d", band_cycles);
+    $display("FIGURE band_pixels %0d", band_pixels);
+    $display("FIGURE stripe_start_cycles %0d", stripe_start);
+    $display("FIGURE cycles %0d", mark_last_pixel - mark_start);
+    if (per_pixel > PIXEL_CYCLE_LIMIT)
+      fail($sformatf("%0.3f cycles per pixel over the band, above %0.1f", per_pixel, PIXEL_CYCLE_LIMIT));
+  endtask
+
+  task automatic set_traffic(input bit sin_gaps, input int sin_floor,
+                             input bit ready_gaps, input int ready_floor);
+    sin_random        = sin_gaps;
+    sin_percent       = sin_floor;
+    ready_random      = ready_gaps;
+    ready_percent     = ready_floor;
+    sin_percent_now   = sin_gaps ? sin_floor : 100;
+    ready_percent_now = ready_gaps ? ready_floor : 100;
+  endtask
+
+  task automatic run_test();
+    bit cut;
+    case (test_name)
+      "workload": begin
+        set_traffic(0, 100, 0, 100);
+        run_pass(cut);
+        workload_figures();
+      end
+      "align": begin
+        set_traffic(1, 40, 1, 70);
+        run_pass(cut);
+        align_checks();
+      end
+      "backpressure": begin
+        set_traffic(1, 20, 1, 20);
+        run_pass(cut);
+      end
+      "frames2",
+      "edges",
+      "ring",
+      "zero_weight",
+      "knot": begin
+        set_traffic(1, 85, 1, 85);
+        run_pass(cut);
+        if (test_name == "ring" && !expected_status[2])
+          fail("the ring case does not expect RING_CLAMP");
+      end
+      "apb": begin
+        set_traffic(1, 70, 1, 70);
+        apb_register_checks();
+        run_pass(cut);
+        apb_end_checks();
+      end
+      "reset_core": begin
+        set_traffic(1, 80, 1, 60);
+        core_reset_trials();
+        core_reset_held();
+        cut_kind = CUT_CORE;
+        run_pass(cut);
+        if (!cut)
+          fail("the core reset in mid-traffic did not happen");
+        cut_kind = CUT_NONE;
+        run_pass(cut);
+      end
+      "reset_apb": begin
+        set_traffic(1, 80, 1, 60);
+        run_pass(cut);
+        apb_reset_with_irq();
+      end
+      "reset_both": begin
+        set_traffic(1, 80, 1, 60);
+        both_reset_trials();
+        cut_kind = CUT_BOTH_CORE_FIRST;
+        run_pass(cut);
+        if (!cut)
+          fail("the resets in mid-traffic did not happen");
+        cut_kind = CUT_BOTH_APB_FIRST;
+        run_pass(cut);
+        if (!cut)
+          fail("the resets in mid-traffic did not happen");
+        cut_kind = CUT_NONE;
+        run_pass(cut);
+      end
+      default:
+        fail($sformatf("unknown test '%s'", test_name));
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin
+    int unsigned seed;
+    longint      limit_cycles;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test_name;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 0.926;
+    seed = 0;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = text_hash({test_name, "/", case_name}) ^ (seed * 32'h9E37_79B9);
+    if (rng_state == 0)
+      rng_state = 32'h2545_F491;
+    pclk_phase_ns = 0.05 + random_unit() * (PCLK_NS - 0.1);
+    reset_min_ns  = RESET_CLK_CYCLES * clk_period_ns;
+    if (RESET_PCLK_CYCLES * PCLK_NS > reset_min_ns)
+      reset_min_ns = RESET_PCLK_CYCLES * PCLK_NS;
+    reset_min_ns = reset_min_ns + 0.01;
+    seed_ready   = 1;
+    shadow_reset();
+    $display("test %s, case %s, clk %0.3f ns, pclk phase %0.3f ns", test_name, case_name,
+             clk_period_ns, pclk_phase_ns);
+
+    load_case();
+    limit_cycles = 400000 + 40 * longint'(total_beats + total_pixels);
+    fork
+      begin
+        wait_clk(int'(limit_cycles));
+        fail($sformatf("watchdog after %0d cycles", limit_cycles));
+      end
+    join_none
+
+    reset_both_idle();
+    run_test();
+    if (!failed) begin
+      $display("%s: %0d frames, %0d pixels checked", case_name, frames, total_pixels);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
