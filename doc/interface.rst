@@ -68,9 +68,9 @@ Stripe ``k`` covers buffer columns 0 to 255, which are image columns
 stripe 0 and in the last stripe) are never used, and any value may be
 sent for them.
 
-``sin_ready`` is low while ``CTRL.ENABLE`` is 0, while the core is in
-reset, and while the write staging holds a full word group that the
-buffer cannot take yet.
+``sin_ready`` is low while no frame is running, while the core is in
+reset, once every beat of the running frame has been taken, and while the
+write staging holds two word groups that the buffer cannot take yet.
 
 1.3 Gyro records (south edge)
 -----------------------------
@@ -252,9 +252,11 @@ entry index at or above ``WT_ENTRIES`` completes with ``apb_pslverr`` = 1.
 ------------------------
 
 ``BUSY`` is 1 from a frame start until the last position of a frame has
-left the read and merge pipeline while ``ENABLE`` is 0. While ``ENABLE`` is
-1, one frame follows the next, and ``BUSY`` stays 1. ``FRAME_DONE`` is set
-when the last position of a frame leaves the pipeline. ``RING_CLAMP`` is
+left the read and merge pipeline and every word group of the frame has
+been written, while ``ENABLE`` is 0. While ``ENABLE`` is 1, one frame
+follows the next, and ``BUSY`` stays 1. ``FRAME_DONE`` is set when both
+have happened for a frame. The last rows of the last stripe can be needed
+by no output row, so the frame waits for their beats as well. ``RING_CLAMP`` is
 set when any lane's source row is clamped into the shared buffer window,
 and ``COL_CLAMP`` when any lane's source column is clamped into the
 stripe's 256 buffer columns (specification, section 4.4). A W1C bit is cleared by

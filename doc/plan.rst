@@ -516,10 +516,13 @@ pattern of writes and stops.
 
 A write is granted when the writer holds a group, no write was granted in
 the previous cycle, and the group's row ``R`` of the current stripe obeys
-``R <= win_lo + 31``, where ``win_lo`` is that of the row being issued
-(0 before the stripe's first row). Writes of the next stripe wait until
-every position of the current stripe has been issued. Writes take
-priority over reads.
+``R <= L + 31``. ``L`` is the lowest row still needed: the ``win_lo`` of
+the row being issued, or, once that row is fully issued and the three
+ranges of the next row are held, the next row's ``win_lo``, or 0 at a
+stripe start before the first row's ranges are held. Without the second
+case a first window that reaches past row 31 could never be written.
+Writes of the next stripe wait until every position of the current stripe
+has been issued. Writes take priority over reads.
 
 A read is issued when the current row has been started, positions remain
 in it, no write is granted, and the output FIFO has room:

@@ -592,7 +592,8 @@ module warp_gen (
 
   always_ff @(posedge clk) begin
     knot_is_v  <= product_tag == OP_KV;
-    knot_value <= product[46:23] + {2'b00, (product_tag == OP_KV) ? cfg_cy : cfg_cx, 10'd0};
+    // Round half up: the reciprocal of 1.0 is one unit low
+    knot_value <= product[46:23] + {23'd0, product[22]} + {2'b00, (product_tag == OP_KV) ? cfg_cy : cfg_cx, 10'd0};
   end
 
   // Differences of successive knots, kept with the first knot for the row

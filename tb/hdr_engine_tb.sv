@@ -36,6 +36,7 @@ module hdr_engine_tb;
   localparam int  POLL_LIMIT        = 4000;
   localparam int  PROGRESS_LIMIT    = 40000;
   localparam real DRIVE_NS          = 1.0;
+  localparam real CLK_DRIVE_NS      = 0.1;
 
   // ==========================================================================
   // Register map
@@ -439,10 +440,10 @@ module hdr_engine_tb;
       gyro_ready_seen = 1;
     if (rst_n && core_reset_seen && core_high_edges == GYRO_READY_CYCLES + 1 && !gyro_ready_seen)
       fail("gyro_ready did not rise within 4 clk cycles after rst_n rose");
-    if (rst_n && sin_ready && !sin_ready_allowed)
-      fail("sin_ready high while CTRL.ENABLE was never set for a frame");
+    if (rst_n && core_reset_seen && sin_ready && !sin_ready_allowed)
+      fail("sin_ready high while no frame was started");
 
-    if (rst_n) begin
+    if (rst_n && core_reset_seen) begin
       // Input beats
       if (sin_valid && sin_ready) begin
         in_index = in_index + 1;
@@ -673,11 +674,13 @@ module hdr_engine_tb;
       fail($sformatf("%s: read of %03x with apb_pslverr returned %08x", what, addr, apb_rdata));
   endtask
 
+  // Reads the value each edge leaves, from the current one to 'edges' later
   task automatic expect_irq(input logic level, input int edges, input string what);
     for (int i = 0; i <= edges; i++) begin
       if (apb_irq === level)
         return;
       @(posedge pclk);
+      #(0.1);
     end
     fail($sformatf("apb_irq not %b within %0d pclk cycles %s", level, edges, what));
   endtask
@@ -810,7 +813,6 @@ module hdr_engine_tb;
 
   task automatic load_case();
     int lines;
-    int regs_total;
     int rows;
     int stripes;
     logic [11:0] addr;
@@ -861,9 +863,8 @@ module hdr_engine_tb;
       $readmemh({case_dir, "/mout.hex"}, mout_mem, 0, total_pixels - 1);
 
     // Geometry of each frame from the writes up to it
-    rows       = 2160;
-    stripes    = 20;
-    regs_total = 0;
+    rows    = 2160;
+    stripes = 20;
     for (int f = 0; f < frames; f++) begin
       for (int i = regs_first[f]; i < regs_first[f] + regs_count[f]; i++) begin
         {addr, data} = regs_mem[i];
@@ -897,20 +898,26 @@ module hdr_engine_tb;
     end
   endtask
 
+  // Inputs change a little after the edge and ready is sampled at the
+  // falling edge, because Verilator lets a design see a value assigned at
+  // its own sampling edge.
   task automatic send_gyro(input int first, input int count);
     int waited;
     for (int i = first; i < first + count; i++) begin
       @(posedge clk);
-      gyro_valid <= 1;
-      gyro_data  <= gyro_mem[i];
+      #(CLK_DRIVE_NS);
+      gyro_valid = 1;
+      gyro_data  = gyro_mem[i];
       waited = 0;
       do begin
-        @(posedge clk);
+        @(negedge clk);
         waited++;
         if (waited > 20000)
           fail($sformatf("gyro record %0d not taken", i));
       end while (!(rst_n && gyro_ready));
-      gyro_valid <= 0;
+      @(posedge clk);
+      #(CLK_DRIVE_NS);
+      gyro_valid = 0;
     end
   endtask
 
@@ -1016,7 +1023,6 @@ module hdr_engine_tb;
   endtask
 
   task automatic end_checks();
-    logic [31:0] status;
     wait_clk(300);
     if (in_index != total_beats)
       fail($sformatf("frame ended with %0d of %0d input beats taken", in_index, total_beats));
@@ -1062,7 +1068,7 @@ module hdr_engine_tb;
     case (test_name)
       "align":      align_last_frame();
       "apb":        apb_last_frame();
-      "reset_apb":  apb_reset_trials(1);
+      "reset_apb":  apb_reset_trials();
       "reset_core",
       "reset_both": begin
         if (cut_kind != CUT_NONE) begin
@@ -1293,7 +1299,7 @@ module hdr_engine_tb;
 
   // presetn in every cycle of writes and reads to a clk register while the
   // frame runs; the trials continue after the frame if it is too short.
-  task automatic apb_reset_trials(input bit in_frame);
+  task automatic apb_reset_trials();
     logic [31:0] value;
     logic [31:0] written;
     int          during_frame;
@@ -1356,7 +1362,7 @@ module hdr_engine_tb;
       end
     $display("presetn asserted in %0d cycles of crossing transfers of %0d edges, %0d of them during the frame",
              trials, apb_transfer_edges, during_frame);
-    if (in_frame && during_frame == 0)
+    if (during_frame == 0)
       fail("no presetn trial fell within the frame");
   endtask
 
@@ -1639,6 +1645,15 @@ module hdr_engine_tb;
     reset_min_ns = reset_min_ns + 0.01;
     seed_ready   = 1;
     shadow_reset();
+    for (int lane = 0; lane < 3; lane++) begin
+      cover_wrap[lane] = 0;
+      for (int i = 0; i < 8; i++)
+        cover_col[lane][i] = 0;
+      for (int i = 0; i < 2; i++) begin
+        cover_word[lane][i] = 0;
+        cover_row[lane][i]  = 0;
+      end
+    end
     $display("test %s, case %s, clk %0.3f ns, pclk phase %0.3f ns", test_name, case_name,
              clk_period_ns, pclk_phase_ns);
 
