@@ -245,7 +245,7 @@ Addr   Name            Access  Fields (reset value)
 0x800  WT2[i]          RW      as WT0, at 0x800 + 4i
 =====  ==============  ======  =============================================
 
-Each weight table has ``WT_ENTRIES`` entries (64 in this release). An
+Each weight table has ``WT_ENTRIES`` entries (32 in this release). An
 entry index at or above ``WT_ENTRIES`` completes with ``apb_pslverr`` = 1.
 
 2.2 Status and interrupt

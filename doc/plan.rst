@@ -28,7 +28,7 @@ them by table, smooths the weights along the row, and divides the weighted
 sum by the weight sum.
 
 The one sizing parameter is ``WT_ENTRIES``, the number of weight-table
-entries per exposure (32 to 128, 64 in this release).
+entries per exposure (32 to 128, 32 in this release, section 3.3).
 
 The ports, registers and transfer rules are given in the interface
 datasheet. A bit-exact reference model (``model/hdr_model.py``) implements

@@ -11,7 +11,7 @@ import sys
 # Constants
 # ===========================================================================
 
-WT_ENTRIES     = 64
+WT_ENTRIES     = 32
 EXPOSURES      = 3
 STRIPE_WIDTH   = 192
 MARGIN         = 32

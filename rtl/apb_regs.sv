@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module apb_regs #(
-  parameter int WT_ENTRIES = 64
+  parameter int WT_ENTRIES = 32
 ) (
   // APB, pclk domain
   input  logic                  pclk,

@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module hdr_engine #(
-  parameter int WT_ENTRIES = 64
+  parameter int WT_ENTRIES = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -3,7 +3,7 @@
 // ==========================================================================
 
 module merge #(
-  parameter int WT_ENTRIES = 64
+  parameter int WT_ENTRIES = 32
 ) (
   input  logic             clk,
   input  logic             core_rst,

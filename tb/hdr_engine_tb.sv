@@ -10,7 +10,7 @@ module hdr_engine_tb;
   // Limits and sizes
   // ==========================================================================
 
-  localparam int  WT_ENTRIES        = 64;
+  localparam int  WT_ENTRIES        = 32;
   localparam int  ROW_PIXELS        = 192;
   localparam int  ROW_POSITIONS     = 196;
   localparam int  LATENCY_LIMIT     = 6;
@@ -90,7 +90,7 @@ module hdr_engine_tb;
   };
 
   localparam int TABLE_SAMPLES = 8;
-  localparam int TABLE_INDICES [TABLE_SAMPLES] = '{0, 1, 2, 4, 8, 16, 32, WT_ENTRIES - 1};
+  localparam int TABLE_INDICES [TABLE_SAMPLES] = '{0, 1, 2, 4, 8, 16, 24, WT_ENTRIES - 1};
 
   // ==========================================================================
   // Ports

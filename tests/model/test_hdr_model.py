@@ -329,7 +329,8 @@ class RegisterTest(unittest.TestCase):
             0x028: 0x1F4000, 0x02C: 0x20C49B, 0x030: 0, 0x034: 1864,
             0x038: 0, 0x03C: 16, 0x040: 32,
             0x044: 0x0100, 0x048: 0x0800, 0x04C: 0x4000, 0x050: 3,
-            0x400: 0, 0x6FC: 0, 0x8FC: 0,
+            0x400: 0, 0x600 + 4 * (model.WT_ENTRIES - 1): 0,
+            0x800 + 4 * (model.WT_ENTRIES - 1): 0,
         }
         for addr, value in expected.items():
             self.assertEqual(engine.apb_read(addr), (value, False), hex(addr))
@@ -391,7 +392,7 @@ def identity_case(rows=8, seed=7, records=None):
     writes = [(model.GEOMETRY, (rows << 16) | 1), (model.CENTER, (rows << 16) | 222),
               (model.TRACK_ORIGIN, (3 << 16) | 0x4000), (model.LINE_STEP, 4000)]
     writes += [(model.WT0 + model.WT_STRIDE * e + 4 * k, 128)
-               for e in range(3) for k in range(64)]
+               for e in range(3) for k in range(model.WT_ENTRIES)]
     if records is None:
         records = [(1 << 79) | (slot << 72) for slot in range(3, 8)]
     beats = model.pack_beats(images, 1, rows, lambda: rng.getrandbits(16))
@@ -453,7 +454,7 @@ class GeneratorTest(unittest.TestCase):
         contents = []
         for _ in range(2):
             with tempfile.TemporaryDirectory() as folder:
-                case = gen_cases.case_reset("reset_core", 1006, 64)
+                case = gen_cases.case_reset("reset_core", 1006, model.WT_ENTRIES)
                 model.write_case(folder, case.frames, case.results, case.status)
                 contents.append({name: read_text(os.path.join(folder, name))
                                  for name in sorted(os.listdir(folder))})
@@ -461,7 +462,7 @@ class GeneratorTest(unittest.TestCase):
 
     def test_case_files_reproduce(self):
         with tempfile.TemporaryDirectory() as folder:
-            case = gen_cases.case_apb(64)
+            case = gen_cases.case_apb(model.WT_ENTRIES)
             model.write_case(folder, case.frames, case.results, case.status)
             frames, pixels, status = model.load_case(folder)
             results, again = model.run_case(frames)
