@@ -208,6 +208,33 @@ valid transport register from then on. The pose unit sends homographies in
 the order stripe, row, exposure, for every stripe of the frame, and each
 warp generator counts rows and stripes in the same order.
 
+3.3 Size
+--------
+
+The block was planned at about 50,000 cells. The first synthesis, with
+``WT_ENTRIES`` = 64, gave 98,953 cells, so ``WT_ENTRIES`` is set to 32,
+the low end of its range, and the planned size is corrected to about
+95,000 synthesized cells. The following table gives the mapped size of
+each unit from its own synthesis.
+
+============================  ===============  ================
+Unit                          Cells, planned   Cells, mapped
+============================  ===============  ================
+merge (64 entries)            14,000           25,600
+merge (32 entries)                             22,600
+pose_unit                     7,000            10,600
+warp_gen, each of three       3,000            9,000
+recip_unit                    2,000            7,000
+bilinear, each of three       2,000            3,700
+strip_buffer, each of three   2,500            2,100
+apb_regs                      2,500            2,400
+stripe_writer                 1,500            2,000
+frame_ctrl                    800              1,500
+============================  ===============  ================
+
+The multipliers and their carry-save trees take most of the difference.
+No logic is added or removed to approach the planned figure.
+
 4. Arithmetic
 =============
 

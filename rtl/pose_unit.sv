@@ -527,37 +527,64 @@ module pose_unit
   // Adder
   // ------------------------------------------------------------------------
 
-  logic [23:0] acc0;
-  logic [23:0] acc1;
-  logic [23:0] base;
-  logic [23:0] majority;
-  logic [23:0] save_row;
-  logic [23:0] carry_row;
-  logic [23:0] sum;
+  logic [23:0] acc0_save;
+  logic [23:0] acc0_carry;
+  logic [23:0] acc1_save;
+  logic [23:0] acc1_carry;
+  logic [23:0] base_save;
+  logic [23:0] base_carry;
+  logic [23:0] first_save;
+  logic [23:0] first_majority;
+  logic [23:0] first_carry;
+  logic [23:0] second_save;
+  logic [23:0] second_majority;
+  logic [23:0] second_carry;
+  logic [23:0] pair_save;
+  logic [23:0] pair_carry;
   logic [23:0] result;
 
-  // A subtracted product arrives inverted and takes a carry into bit 0, one
-  // in the carry row and one into the final add. Doubled sums arrive as
-  // doubled products and never continue an accumulator.
+  // The accumulators are kept in carry-save form, so a continued sum needs
+  // no carry propagation before the next line and the full add moves to the
+  // write stage. A subtracted product arrives inverted and takes a carry into
+  // bit 0 of its carry row. Doubled sums arrive as doubled products and
+  // never continue an accumulator.
   always_comb begin
-    base = (acc0 & {24{adder.from_acc0}}) | (acc1 & {24{adder.from_acc1}});
-    save_row = base ^ product0 ^ product1;
-    majority = (base & product0) | (base & product1) | (product0 & product1);
-    carry_row = {majority[22:0], adder.sign0 == MINUS};
-    sum = save_row + carry_row + {23'd0, adder.sign1 == MINUS};
+    base_save = (acc0_save & {24{adder.from_acc0}}) | (acc1_save & {24{adder.from_acc1}});
+    base_carry = (acc0_carry & {24{adder.from_acc0}}) | (acc1_carry & {24{adder.from_acc1}});
+
+    first_save = base_save ^ base_carry ^ product0;
+    first_majority = (base_save & base_carry) | (base_save & product0) | (base_carry & product0);
+    first_carry = {first_majority[22:0], adder.sign0 == MINUS};
+
+    second_save = first_save ^ first_carry ^ product1;
+    second_majority = (first_save & first_carry) | (first_save & product1) | (first_carry & product1);
+    second_carry = {second_majority[22:0], adder.sign1 == MINUS};
   end
 
-  // The sum is registered once more before the register file, so the adder
-  // drives the accumulators and one register instead of every entry.
   always_ff @(posedge clk) begin
     if (adder.add) begin
       if (adder.to_acc1) begin
-        acc1 <= sum;
+        acc1_save <= second_save;
+        acc1_carry <= second_carry;
       end else begin
-        acc0 <= sum;
+        acc0_save <= second_save;
+        acc0_carry <= second_carry;
       end
     end
-    result <= sum;
+    pair_save <= second_save;
+    pair_carry <= second_carry;
+  end
+
+  // Write-back add, carry select at bit 12
+  logic [12:0] result_low;
+  logic [11:0] result_high;
+  logic [11:0] result_high_carry;
+
+  always_comb begin
+    result_low = {1'b0, pair_save[11:0]} + {1'b0, pair_carry[11:0]};
+    result_high = pair_save[23:12] + pair_carry[23:12];
+    result_high_carry = pair_save[23:12] + pair_carry[23:12] + 12'd1;
+    result = {result_low[12] ? result_high_carry : result_high, result_low[11:0]};
   end
 
   // ------------------------------------------------------------------------

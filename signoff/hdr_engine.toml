@@ -35,6 +35,29 @@ name  = "fakeram7_128x64"
 model = ["tests/models/fakeram7_128x64.v"]
 
 # ==========================================================================
+# Port budgets beyond the specification's
+# ==========================================================================
+
+# Debug and scan ports in functional mode: half a period
+[[timing.port]]
+name      = "dbg_*"
+modes     = ["func"]
+output_ns = [0.0, 0.463]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.463]
+output_ns = [0.0, 0.463]
+
+# Scan shift at 10 ns: every port gets half a period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ==========================================================================
 # Scan, added after synthesis
 # ==========================================================================
 
