@@ -112,7 +112,8 @@ cycles apart at 60 frames per second). The port takes a record at most
 every 64 cycles and holds ``gyro_ready`` low while a record is being
 integrated. While it can take a record, ``gyro_ready`` is high in
 alternate cycles, because the port's inputs are registered before any
-logic and a transfer is only seen one cycle after it.
+logic and a transfer is only seen one cycle after it. After a record is
+taken, ``gyro_ready`` is high again within 73 cycles.
 
 1.4 Register interface (south edge)
 -----------------------------------
@@ -265,8 +266,9 @@ so the bit stays set.
 
 ``apb_irq`` is high while ``STATUS[3:1] & IRQ_ENABLE[3:1]`` is not zero,
 after a two-stage synchronizer and an output register in the ``pclk``
-domain. It falls within four ``pclk`` cycles after the clearing write
-completes.
+domain. It rises within eight ``pclk`` cycles of the event, and falls
+within four ``pclk`` cycles after the clearing write completes. Writes to
+a read-only register complete without error and have no effect.
 
 3. Transfer rules
 =================

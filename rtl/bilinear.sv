@@ -80,6 +80,32 @@ module bilinear (
     compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
+  // Kogge-Stone sum with carry in, modulo 2^32. The flow maps a plain + to
+  // a Brent-Kung chain without restructuring it, which is too slow after a
+  // product reduction in one stage, so the carry tree is written out here.
+  function automatic logic [31:0] fast_add(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [31:0] half_sum;
+    logic [31:0] group_generate;
+    logic [31:0] group_propagate;
+    logic [31:0] next_generate;
+    logic [31:0] next_propagate;
+    half_sum           = a ^ b;
+    group_generate     = a & b;
+    group_propagate    = half_sum;
+    group_generate[0]  = group_generate[0] | (half_sum[0] & carry_in);
+    for (int span = 1; span < 32; span = span * 2) begin
+      next_generate  = group_generate;
+      next_propagate = group_propagate;
+      for (int bit_index = span; bit_index < 32; bit_index++) begin
+        next_generate[bit_index]  = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[bit_index - span]);
+        next_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
+      end
+      group_generate  = next_generate;
+      group_propagate = next_propagate;
+    end
+    fast_add = half_sum ^ {group_generate[30:0], carry_in};
+  endfunction
+
   // Nine rows to a carry-save pair in four levels
   function automatic logic [1:0][31:0] reduce(input logic [8:0][31:0] row);
     logic [1:0][31:0] level_1a;
@@ -108,8 +134,8 @@ module bilinear (
   logic [8:0][31:0] vert_row;
   logic [1:0][31:0] top_pair;
   logic [1:0][31:0] vert_pair;
-  logic [31:0]      top_sum;
-  logic [31:0]      vert_sum;
+  logic [31:0]      top_low_sum;
+  logic [31:0]      vert_low_sum;
 
   assign top_row[8]  = {8'd0, diff_base, 8'h80};
   assign vert_row[8] = 32'(diff_left) << 8;
@@ -119,15 +145,22 @@ module bilinear (
     assign vert_row[bit_index] = diff_fx[bit_index] ? 32'(diff_cross) << bit_index : 32'd0;
   end
 
-  assign top_pair  = reduce(top_row);
-  assign vert_pair = reduce(vert_row);
-  assign top_sum   = top_pair[0] + top_pair[1];
-  assign vert_sum  = vert_pair[0] + vert_pair[1];
+  assign top_pair     = reduce(top_row);
+  assign vert_pair    = reduce(vert_row);
+  assign top_low_sum  = fast_add(32'(top_pair[0][15:0]), 32'(top_pair[1][15:0]), 1'b0);
+  assign vert_low_sum = fast_add(32'(vert_pair[0][15:0]), 32'(vert_pair[1][15:0]), 1'b0);
 
-  logic               horiz_valid;
-  logic        [23:0] horiz_top;
-  logic signed [24:0] horiz_vert;
-  logic        [7:0]  horiz_fy;
+  // Only the low 16 bits of each product are resolved here. The upper bits
+  // stay a carry-save pair with the low carry, because at edge 5 they feed
+  // only the upper half of the sample sum, which has time for their add.
+  logic            horiz_valid;
+  logic [15:0]     horiz_top_low;
+  logic [1:0][7:0] horiz_top_high;
+  logic            horiz_top_carry;
+  logic [15:0]     horiz_vert_low;
+  logic [1:0][8:0] horiz_vert_high;
+  logic            horiz_vert_carry;
+  logic [7:0]      horiz_fy;
 
   always_ff @(posedge lane_clk) begin
     if (core_rst)
@@ -137,29 +170,46 @@ module bilinear (
   end
 
   always_ff @(posedge lane_clk) begin
-    horiz_top  <= top_sum[23:0];
-    horiz_vert <= vert_sum[24:0];
-    horiz_fy   <= diff_fy;
+    horiz_top_low      <= top_low_sum[15:0];
+    horiz_top_high[0]  <= top_pair[0][23:16];
+    horiz_top_high[1]  <= top_pair[1][23:16];
+    horiz_top_carry    <= top_low_sum[16];
+    horiz_vert_low     <= vert_low_sum[15:0];
+    horiz_vert_high[0] <= vert_pair[0][24:16];
+    horiz_vert_high[1] <= vert_pair[1][24:16];
+    horiz_vert_carry   <= vert_low_sum[16];
+    horiz_fy           <= diff_fy;
   end
 
   // ------------------------------------------------------------------------
   // Vertical product and low carry (edge 5)
   // ------------------------------------------------------------------------
 
+  // Upper product bits
+  logic [31:0]        top_high_sum;
+  logic [31:0]        vert_high_sum;
+  logic        [23:0] top_value;
+  logic signed [24:0] vert_value;
+
+  assign top_high_sum  = fast_add(32'(horiz_top_high[0]), 32'(horiz_top_high[1]), horiz_top_carry);
+  assign vert_high_sum = fast_add(32'(horiz_vert_high[0]), 32'(horiz_vert_high[1]), horiz_vert_carry);
+  assign top_value     = {top_high_sum[7:0], horiz_top_low};
+  assign vert_value    = {vert_high_sum[8:0], horiz_vert_low};
+
   // The sum is below 2^32, so arithmetic modulo 2^32 is exact. Only the
   // carry of the low half is kept, which leaves a 16-bit add for edge 6.
   logic [8:0][31:0] sample_row;
   logic [1:0][31:0] sample_pair;
-  logic [16:0]      low_sum;
+  logic [31:0]      low_sum;
 
-  assign sample_row[8] = {horiz_top, 8'd0};
+  assign sample_row[8] = {top_value, 8'd0};
 
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_sample_row
-    assign sample_row[bit_index] = horiz_fy[bit_index] ? 32'(horiz_vert) << bit_index : 32'd0;
+    assign sample_row[bit_index] = horiz_fy[bit_index] ? 32'(vert_value) << bit_index : 32'd0;
   end
 
   assign sample_pair = reduce(sample_row);
-  assign low_sum     = 17'(sample_pair[0][15:0]) + 17'(sample_pair[1][15:0]);
+  assign low_sum     = fast_add(32'(sample_pair[0][15:0]), 32'(sample_pair[1][15:0]), 1'b0);
 
   logic             vpart_valid;
   logic [1:0][15:0] vpart_high;
@@ -182,7 +232,10 @@ module bilinear (
   // Rounding and sample register (edge 6)
   // ------------------------------------------------------------------------
 
-  assign smp_next       = vpart_high[0] + vpart_high[1] + 16'(vpart_carry);
+  logic [31:0] high_sum;
+
+  assign high_sum       = fast_add(32'(vpart_high[0]), 32'(vpart_high[1]), vpart_carry);
+  assign smp_next       = high_sum[15:0];
   assign smp_next_valid = vpart_valid;
 
   always_ff @(posedge lane_clk) begin

@@ -42,89 +42,133 @@ module recip_unit (
   end
 
   // ------------------------------------------------------------------------
-  // Input register
-  // ------------------------------------------------------------------------
-
-  logic [23:0] granted_w;
-  logic [2:0]  input_lane;
-  logic [22:0] input_divisor;
-
-  assign granted_w = rq_w[grant_lane];
-
-  always_ff @(posedge clk) begin
-    if (core_rst)
-      input_lane <= 3'b000;
-    else
-      input_lane <= grant;
-  end
-
-  always_ff @(posedge clk) begin
-    input_divisor <= granted_w[22:0];
-  end
-
-  // ------------------------------------------------------------------------
   // Non-restoring steps
   // ------------------------------------------------------------------------
 
   // Every dividend bit brought down is 1, so a step forms 2R + 1 and adds
   // the divisor when R is negative, subtracts it otherwise. The remainder
   // stays within [-divisor, divisor) and its sign is the complement of the
-  // quotient bit. The first step starts from 2^21 - 1, the dividend above
-  // the quotient.
-  function automatic logic [23:0] divide_step(
-    input logic [23:0] remainder,
-    input logic [22:0] divisor
-  );
+  // quotient bit.
+  //
+  // Each 24-bit add is split at bit 12. The upper half is registered for
+  // both carries from the lower half, and the next step selects it. Keeping
+  // the select behind the register holds every step to a 13-bit carry
+  // chain, which synthesis cannot merge back into one 25-bit chain. The
+  // sign is also registered on its own, selected at the end of the step,
+  // because it controls all 24 bits of the next add.
+  typedef struct packed {
     logic        negative;
-    logic [25:0] total;
+    logic [11:0] high_set;
+    logic [11:0] high_clear;
+    logic        carry;
+    logic [11:0] low;
+  } split_remainder_t;
 
-    negative = remainder[23];
-    total    = {remainder, 2'b11} + {{2{!negative}}, {23{!negative}} ^ divisor, !negative};
-    return total[24:1];
+  function automatic logic [23:0] joined(input split_remainder_t split);
+    if (split.carry)
+      return {split.high_set, split.low};
+    else
+      return {split.high_clear, split.low};
   endfunction
 
-  logic [2:0]  stage_lane      [1:BITS-1];
-  logic [22:0] stage_divisor   [1:BITS-1];
-  logic [23:0] stage_remainder [1:BITS-1];
-  logic [23:0] stage_quotient  [1:BITS-1];
-  logic [23:0] step            [1:BITS];
+  function automatic split_remainder_t divide_step(
+    input split_remainder_t previous,
+    input logic [22:0]      divisor
+  );
+    logic [23:0]      remainder;
+    logic             subtract;
+    logic [23:0]      doubled;
+    logic [23:0]      operand;
+    logic [13:0]      low_sum;
+    logic [12:0]      high_clear_sum;
+    logic [12:0]      high_set_sum;
+    split_remainder_t next;
 
-  assign step[1] = divide_step(24'h1FFFFF, input_divisor);
+    remainder = joined(previous);
+    subtract  = !previous.negative;
+    doubled   = {remainder[22:0], 1'b1};
+    operand   = {1'b0, divisor} ^ {24{subtract}};
+
+    // Lower half with the subtract as carry in
+    low_sum = {1'b0, doubled[11:0], 1'b1} + {1'b0, operand[11:0], subtract};
+
+    // Upper half for both carries
+    high_clear_sum = {doubled[23:12], 1'b1} + {operand[23:12], 1'b0};
+    high_set_sum   = {doubled[23:12], 1'b1} + {operand[23:12], 1'b1};
+
+    next.negative   = low_sum[13] ? high_set_sum[12] : high_clear_sum[12];
+    next.high_set   = high_set_sum[12:1];
+    next.high_clear = high_clear_sum[12:1];
+    next.carry      = low_sum[13];
+    next.low        = low_sum[12:1];
+    return next;
+  endfunction
+
+  logic [2:0]       stage_lane      [1:BITS];
+  logic [22:0]      stage_divisor   [1:BITS-1];
+  split_remainder_t stage_remainder [1:BITS];
+  logic [23:0]      stage_quotient  [1:BITS];
+
+  // ------------------------------------------------------------------------
+  // First step
+  // ------------------------------------------------------------------------
+
+  // The first step starts from 2^21 - 1, the dividend above the quotient,
+  // and gives 2^22 - 1 - divisor. That is the divisor inverted below bit 22
+  // and bit 22 copied above, so it is taken straight from the granted
+  // request without an adder.
+  logic [23:0]      granted_w;
+  logic [22:0]      granted_divisor;
+  split_remainder_t first_step;
+
+  assign granted_w       = rq_w[grant_lane];
+  assign granted_divisor = granted_w[22:0];
+
+  assign first_step.negative   = granted_divisor[22];
+  assign first_step.high_set   = {{2{granted_divisor[22]}}, ~granted_divisor[21:12]};
+  assign first_step.high_clear = {{2{granted_divisor[22]}}, ~granted_divisor[21:12]};
+  assign first_step.carry      = 1'b0;
+  assign first_step.low        = ~granted_divisor[11:0];
 
   always_ff @(posedge clk) begin
     if (core_rst)
       stage_lane[1] <= 3'b000;
     else
-      stage_lane[1] <= input_lane;
+      stage_lane[1] <= grant;
   end
 
   always_ff @(posedge clk) begin
-    stage_divisor[1]   <= input_divisor;
-    stage_remainder[1] <= step[1];
-    stage_quotient[1]  <= {23'd0, !step[1][23]};
+    stage_divisor[1]   <= granted_divisor;
+    stage_remainder[1] <= first_step;
+    stage_quotient[1]  <= 24'd0;
   end
 
+  // ------------------------------------------------------------------------
+  // Remaining steps
+  // ------------------------------------------------------------------------
+
   for (genvar k = 2; k <= BITS; k++) begin : g_step
-    assign step[k] = divide_step(stage_remainder[k-1], stage_divisor[k-1]);
+    split_remainder_t remainder_before;
+    logic [23:0]      quotient_before;
 
-    if (k < BITS) begin : g_stage
-      logic [23:0] quotient_before;
-      logic [23:0] step_here;
+    assign remainder_before = stage_remainder[k-1];
+    assign quotient_before  = stage_quotient[k-1];
 
-      assign quotient_before = stage_quotient[k-1];
-      assign step_here       = step[k];
+    always_ff @(posedge clk) begin
+      if (core_rst)
+        stage_lane[k] <= 3'b000;
+      else
+        stage_lane[k] <= stage_lane[k-1];
+    end
 
+    always_ff @(posedge clk) begin
+      stage_remainder[k] <= divide_step(remainder_before, stage_divisor[k-1]);
+      stage_quotient[k]  <= {quotient_before[22:0], !remainder_before.negative};
+    end
+
+    if (k < BITS) begin : g_divisor
       always_ff @(posedge clk) begin
-        if (core_rst)
-          stage_lane[k] <= 3'b000;
-        else
-          stage_lane[k] <= stage_lane[k-1];
-      end
-
-      always_ff @(posedge clk) begin
-        stage_divisor[k]   <= stage_divisor[k-1];
-        stage_remainder[k] <= step_here;
-        stage_quotient[k]  <= {quotient_before[22:0], !step_here[23]};
+        stage_divisor[k] <= stage_divisor[k-1];
       end
     end
   end
@@ -133,21 +177,21 @@ module recip_unit (
   // Result register
   // ------------------------------------------------------------------------
 
-  logic [23:0] quotient_last;
-  logic [23:0] step_last;
+  split_remainder_t remainder_last;
+  logic [23:0]      quotient_last;
 
-  assign quotient_last = stage_quotient[BITS-1];
-  assign step_last     = step[BITS];
+  assign remainder_last = stage_remainder[BITS];
+  assign quotient_last  = stage_quotient[BITS];
 
   always_ff @(posedge clk) begin
     if (core_rst)
       rs_valid <= 3'b000;
     else
-      rs_valid <= stage_lane[BITS-1];
+      rs_valid <= stage_lane[BITS];
   end
 
   always_ff @(posedge clk) begin
-    rs_r <= {quotient_last[22:0], !step_last[23]};
+    rs_r <= {quotient_last[22:0], !remainder_last.negative};
   end
 
 endmodule
