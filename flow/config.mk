@@ -1,0 +1,94 @@
+# ==========================================================================
+# config.mk     ORFS settings of hdr_engine on ASAP7
+# ==========================================================================
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# ==========================================================================
+# Design
+# ==========================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = hdr_engine
+export DESIGN_NICKNAME = hdr_engine
+
+export VERILOG_FILES  := $(shell python3 $(FLOW_DIR)/scripts/design_files.py $(PROJECT_DIR))
+export SDC_FILE        = $(PROJECT_DIR)/flow/constraints/hdr_engine_flow.sdc
+export FLOW_SDC_FILE   = $(SDC_FILE)
+
+# Macro views, written by flow/scripts/macro_list.py without the withdrawn shape
+MACRO_LIST = $(WORK_HOME)/macros.mk
+-include $(MACRO_LIST)
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# ==========================================================================
+# Libraries and corners
+# ==========================================================================
+
+# LVT comes first, so flip-flops and clock buffers are LVT. SLVT stays
+# below 28% of cells at this period.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The platform defaults to the fast corner, so synthesis is pointed at SS.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The platform assigns this list with '=', so it is overridden here. DFFHQx4
+# and DFFLQx4 have no scan twin, which leaves DFFHQN and DFFLQN to synthesis.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+# M8 and M9 carry the supply mesh, and the platform gives them no resistance
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 0
+
+# The pose unit's program ROM (128 words of 44 bits) is read as a memory
+# and then mapped to logic, so the flip-flop memory guard is raised past it.
+export SYNTH_MEMORY_MAX_BITS = 6144
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# Outline from flow/scripts/outline.py: DIE_AREA and CORE_AREA
+OUTLINE_MK = $(WORK_HOME)/outline.mk
+-include $(OUTLINE_MK)
+
+# The floorplan script runs as FOOTPRINT_TCL, right after rows and tracks
+# are made. It places every pin, so the flow's own pin placer is skipped.
+export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/supply_pins.tcl
+
+# Rows start within 1 um of a macro after rounding to the site grid, so
+# that the channel rows are wide enough for taps
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 0.9
+export MACRO_ROWS_HALO_Y = 1
+
+# ==========================================================================
+# Placement
+# ==========================================================================
+
+export PLACE_DENSITY = 0.60
+
+# ==========================================================================
+# Routing
+# ==========================================================================
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

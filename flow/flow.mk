@@ -1,0 +1,115 @@
+# ==========================================================================
+# flow.mk     Implementation targets of hdr_engine, included by Makefile
+# ==========================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD     ?= openroad
+KIT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
+
+# The release withdrew this shape, and no view may name it
+WITHDRAWN := fakeram7_256x256
+
+# Six threads at most on the shared machine
+FLOW_THREADS ?= 6
+
+FLOW_WORK := $(CURDIR)/build/hdr_engine
+CI_WORK   := $(CURDIR)/build/ci
+STAGE_DIR  = results/asap7/hdr_engine/base
+REPORT_DIR = reports/asap7/hdr_engine/base
+
+CI_PLACED_ODB := $(CI_WORK)/$(STAGE_DIR)/3_3_place_gp.odb
+PLACED_ODB    := $(FLOW_WORK)/$(STAGE_DIR)/3_place.odb
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(FLOW_THREADS)
+
+RTL_FILES = $(shell python3 flow/scripts/design_files.py $(CURDIR))
+
+.PHONY: synth floorplan place report-placed layout-image flow-checks ci-place flow-tests
+
+# ==========================================================================
+# Stages, for a work folder $(1)
+# ==========================================================================
+
+# Macro list without the withdrawn shape
+define macro_list
+	python3 flow/scripts/macro_list.py --platform $(PLATFORM_DIR) \
+		--withdrawn $(WITHDRAWN) --out $(1)/macros.mk $(RTL_FILES)
+endef
+
+# Outline from the synthesized area
+define outline
+	python3 flow/scripts/outline.py \
+		--synth-report $(1)/$(REPORT_DIR)/synth_stat.txt \
+		--cell-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		--macro-lef $$(sed -n 's/^MACRO_LEFS *= *//p' $(1)/macros.mk) \
+		--out-mk $(1)/outline.mk --out-json $(1)/outline.json
+endef
+
+synth:
+	$(call macro_list,$(FLOW_WORK))
+	$(ORFS) WORK_HOME=$(FLOW_WORK) synth
+	$(KIT_PYTHON) flow/scripts/check_withdrawn_shape.py --withdrawn $(WITHDRAWN) \
+		$(FLOW_WORK)/macros.mk $(FLOW_WORK)/$(STAGE_DIR)/1_2_yosys.v
+
+floorplan: synth
+	$(call outline,$(FLOW_WORK))
+	$(ORFS) WORK_HOME=$(FLOW_WORK) floorplan
+
+place: floorplan
+	$(ORFS) WORK_HOME=$(FLOW_WORK) place
+
+# ==========================================================================
+# Checks of the placed design
+# ==========================================================================
+
+# Placed database against the floorplan, scan and constraint targets, $(1)
+# the work folder, $(2) the database, $(3) 1 after global placement only and
+# $(4) the floorplan check's option for that case
+define placed_checks
+	$(KIT_PYTHON) flow/scripts/check_withdrawn_shape.py --withdrawn $(WITHDRAWN) $(1)/macros.mk \
+		$(1)/$(STAGE_DIR)/1_2_yosys.v $(2)
+	$(KIT_PYTHON) flow/scripts/check_floorplan.py --odb $(2) --config flow/config.mk \
+		--outline $(1)/outline.json $(4)
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_ODB=$(2) CHECK_SDC=flow/constraints/hdr_engine_flow.sdc \
+		CHECK_MACROS=$(1)/macros.mk CHECK_GLOBAL=$(3) \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/check_setup.tcl
+endef
+
+flow-checks:
+	$(call placed_checks,$(FLOW_WORK),$(PLACED_ODB),0)
+
+report-placed:
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow REPORT_ODB=$(PLACED_ODB) \
+		REPORT_SDC=flow/constraints/hdr_engine_func.sdc REPORT_MACROS=$(FLOW_WORK)/macros.mk \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/report_placed.tcl \
+		| tee $(FLOW_WORK)/placed_timing.rpt
+	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow REPORT_ODB=$(PLACED_ODB) REPORT_DIR=$(FLOW_WORK) \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/report_congestion.tcl \
+		| tee $(FLOW_WORK)/placed_congestion.log
+
+layout-image:
+	$(KIT_PYTHON) flow/scripts/layout_image.py --odb $(PLACED_ODB) --out $(FLOW_WORK)/placed.png
+
+# ==========================================================================
+# Continuous integration: through global placement
+# ==========================================================================
+
+# Placement here is neither timing- nor routability-driven, because CI
+# judges constraints, macros and supplies, and the full run judges timing.
+CI_SETTINGS = WORK_HOME=$(CI_WORK) SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+
+ci-place:
+	$(call macro_list,$(CI_WORK))
+	$(ORFS) $(CI_SETTINGS) synth
+	$(call outline,$(CI_WORK))
+	$(ORFS) $(CI_SETTINGS) $(CI_PLACED_ODB)
+	$(call placed_checks,$(CI_WORK),$(CI_PLACED_ODB),1,--global)
+
+# ==========================================================================
+# The checks, each shown failing on its own bad input
+# ==========================================================================
+
+flow-tests:
+	bash tests/flow/run_checks.sh
