@@ -21,7 +21,7 @@ cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
 model-test:
-	$(PYTHON) -m unittest discover -s tests/model -t .
+	$(PYTHON) -m unittest discover -s tests/model
 
 # ==========================================================================
 # Function
