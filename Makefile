@@ -47,7 +47,7 @@ include flow/flow.mk
 # ==========================================================================
 
 ci: model-test
-	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,goals -j $(THREADS) --out build/signoff/ci
 	$(MAKE) ci-place
 	signoff run $(CONFIG) --early $(CI_PLACED_ODB) --out build/signoff/early
 
