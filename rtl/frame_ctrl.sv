@@ -64,6 +64,7 @@ module frame_ctrl (
 
   logic [4:0]  write_stripe;
   logic [11:0] write_row;
+  logic [12:0] write_need;
   logic [4:0]  write_word;
 
   assign rows_last = cfg_rows - 12'd1;
@@ -209,11 +210,13 @@ module frame_ctrl (
   // being issued or, once it is fully issued, the window that the next row
   // will get. A stripe's first window can reach past row 31, and with a
   // floor of 0 it would wait for rows that could never be written.
+  // write_need runs RING_REACH rows behind write_row, so the floor is
+  // compared without an add ahead of the grant.
   logic [11:0] ring_floor;
   logic        write_open;
 
   assign ring_floor  = (~row_active & cand_valid) ? cand_lo : floor_lo;
-  assign write_open  = (write_stripe < read_stripe) | ((write_stripe == read_stripe) & ({1'b0, write_row} <= {1'b0, ring_floor} + RING_REACH));
+  assign write_open  = (write_stripe < read_stripe) | ((write_stripe == read_stripe) & ($signed(write_need) <= $signed({1'b0, ring_floor})));
   assign write_grant = grp_valid & ~wr_go & write_open;
 
   // The counters move while wr_go is high, so wr_slot and wr_word name the
@@ -222,15 +225,18 @@ module frame_ctrl (
     if (core_rst || start_now) begin
       write_stripe <= '0;
       write_row    <= '0;
+      write_need   <= -RING_REACH;
       write_word   <= '0;
     end else if (wr_go) begin
       write_word <= write_word + 5'd1;
       if (write_word == LAST_WORD) begin
         if (write_row == rows_last) begin
           write_row    <= '0;
+          write_need   <= -RING_REACH;
           write_stripe <= write_stripe + 5'd1;
         end else begin
-          write_row <= write_row + 12'd1;
+          write_row  <= write_row + 12'd1;
+          write_need <= write_need + 13'd1;
         end
       end
     end

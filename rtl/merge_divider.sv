@@ -27,6 +27,11 @@ module merge_divider #(
   logic [12:0]          minus_one       [STAGES];
   logic [12:0]          minus_two       [STAGES];
   logic [12:0]          minus_three     [STAGES];
+  logic [12:0]          subtrahend      [STAGES][3];
+  logic [6:0]           trial_low       [STAGES][3];
+  logic [6:0]           trial_high      [STAGES][3];
+  logic [6:0]           trial_borrow    [STAGES][3];
+  logic [12:0]          trial           [STAGES][3];
   logic [9:0]           next_remainder  [STAGES];
   logic [1:0]           digit           [STAGES];
   logic [9:0]           held_remainder  [STAGES];
@@ -62,13 +67,27 @@ module merge_divider #(
 
   // The three trial subtractions run in parallel, so a stage holds one
   // 13-bit subtract and a select. The remainder entering the first stage
-  // must be below the divisor, or the quotient overflows 24 bits.
+  // must be below the divisor, or the quotient overflows 24 bits. Each
+  // subtract is split at bit 6 and its upper half formed for both borrows,
+  // because the synthesis flow builds a plain ripple chain.
   always_comb begin
     for (int stage = 0; stage < STAGES; stage++) begin
-      partial[stage]     = {stage_remainder[stage], stage_bits[stage][23:22]};
-      minus_one[stage]   = {1'b0, partial[stage]} - {3'd0, stage_divisor[stage]};
-      minus_two[stage]   = {1'b0, partial[stage]} - {2'd0, stage_divisor[stage], 1'b0};
-      minus_three[stage] = {1'b0, partial[stage]} - {1'b0, stage_triple[stage]};
+      partial[stage]       = {stage_remainder[stage], stage_bits[stage][23:22]};
+      subtrahend[stage][0] = {3'd0, stage_divisor[stage]};
+      subtrahend[stage][1] = {2'd0, stage_divisor[stage], 1'b0};
+      subtrahend[stage][2] = {1'b0, stage_triple[stage]};
+      for (int index = 0; index < 3; index++) begin
+        trial_low[stage][index]    = {1'b0, partial[stage][5:0]} - {1'b0, subtrahend[stage][index][5:0]};
+        trial_high[stage][index]   = {1'b0, partial[stage][11:6]} - subtrahend[stage][index][12:6];
+        trial_borrow[stage][index] = {1'b0, partial[stage][11:6]} - subtrahend[stage][index][12:6] - 7'd1;
+        if (trial_low[stage][index][6])
+          trial[stage][index] = {trial_borrow[stage][index], trial_low[stage][index][5:0]};
+        else
+          trial[stage][index] = {trial_high[stage][index], trial_low[stage][index][5:0]};
+      end
+      minus_one[stage]   = trial[stage][0];
+      minus_two[stage]   = trial[stage][1];
+      minus_three[stage] = trial[stage][2];
       if (!minus_three[stage][12]) begin
         digit[stage]          = 2'd3;
         next_remainder[stage] = minus_three[stage][9:0];

@@ -91,6 +91,7 @@ module warp_gen (
   logic        frame_setup;
   logic [11:0] image_imax;
   logic [10:0] image_vmax;
+  logic [11:0] image_vlimit;
   logic [11:0] rows_last;
   logic [11:0] rows_low;
   logic [4:0]  stripes_last;
@@ -106,6 +107,7 @@ module warp_gen (
     if (frame_setup) begin
       image_imax   <= {1'b0, cfg_stripes, 6'd0} + {2'b00, cfg_stripes, 5'd0} - 12'd2;
       image_vmax   <= cfg_rows[11:1] - 11'd2;
+      image_vlimit <= {1'b0, cfg_rows[11:1]} - 12'd1;
       rows_last    <= cfg_rows - 12'd1;
       rows_low     <= cfg_rows - 12'd4;
       stripes_last <= cfg_stripes - 5'd1;
@@ -758,6 +760,7 @@ module warp_gen (
     .next_base_half (pending_base_half),
     .image_imax     (image_imax),
     .image_vmax     (image_vmax),
+    .image_vlimit   (image_vlimit),
     .tr_slot        (tr_slot),
     .tr_col         (tr_col),
     .tr_fx          (tr_fx),

@@ -24,6 +24,7 @@ module warp_stepper (
   // Last plane indices of the image
   input  logic [11:0]      image_imax,
   input  logic [10:0]      image_vmax,
+  input  logic [11:0]      image_vlimit,
 
   // Transport register
   output logic [4:0]       tr_slot,
@@ -88,6 +89,10 @@ module warp_stepper (
   logic [4:0]       high_slot;
   logic [4:0]       low_slot;
   logic             high_below_low;
+  logic             top_high;
+  logic             top_low;
+  logic             bottom_high;
+  logic             bottom_low;
 
   logic             high_parity;
   logic             low_parity;
@@ -100,7 +105,9 @@ module warp_stepper (
   // The first differences go straight to the step registers at row_start.
   // Only the slot bits of a clamped row are kept. The high clamp lands below
   // win_lo only in a window of three rows or fewer, which high_below_low
-  // marks for the low clamp that follows.
+  // marks for the low clamp that follows. The window clamps of the first
+  // and last plane rows of the image are settled here once per row, so the
+  // transport stage only selects them.
   always_ff @(posedge row_clk) begin
     active_du        <= next_du[6:1];
     active_dv        <= next_dv[6:1];
@@ -113,6 +120,10 @@ module warp_stepper (
     high_slot        <= win_hi[4:0] - 5'd2 - {4'd0, high_parity};
     low_slot         <= win_lo[4:0] + {4'd0, low_parity};
     high_below_low   <= $signed(window_span) < $signed({11'd0, 1'b1, high_parity});
+    top_high         <= {10'd0, 1'b1, next_py} > win_hi;
+    top_low          <= {11'd0, next_py} < win_lo;
+    bottom_high      <= {image_vlimit, next_py} > {1'b0, win_hi};
+    bottom_low       <= {image_vmax, next_py} < win_lo;
   end
 
   // ------------------------------------------------------------------------
@@ -123,20 +134,23 @@ module warp_stepper (
   // the enclosing knots once per position reaches 32 times the next knot
   // exactly at the segment end. The difference of the next segment is
   // loaded at the last position of a segment, so the add has no mux before
-  // it.
+  // it. The row accumulator starts with the plane offset already removed,
+  // so the plane stage compares its bits without a subtract.
   logic [28:0] accumulator_u;
   logic [28:0] accumulator_v;
   logic [7:0]  position;
   logic [24:0] step_u;
   logic [24:0] step_v;
   logic [2:0]  next_segment;
+  logic [23:0] start_v;
 
   assign next_segment = position[7:5] + 3'd1;
+  assign start_v      = next_v0 - {13'd0, next_py, 10'd0};
 
   always_ff @(posedge step_clk) begin
     if (row_start) begin
       accumulator_u <= {next_u0, 5'd0};
-      accumulator_v <= {next_v0, 5'd0};
+      accumulator_v <= {start_v, 5'd0};
       position      <= 8'd0;
       step_u        <= next_du[0];
       step_v        <= next_dv[0];
@@ -159,24 +173,27 @@ module warp_stepper (
   logic [23:0] u_plane;
   logic [24:0] u_stripe;
   logic [23:0] v_plane;
-  logic        row_above;
-  logic        row_below;
+  logic [12:0] v_row;
 
   assign px       = position[0];
   assign u_plane  = accumulator_u[28:5] - {13'd0, px, 10'd0};
   assign u_stripe = {accumulator_u[28], accumulator_u[28:5]} - {{2{active_base_half[11]}}, active_base_half, px, 10'd0};
-  assign v_plane  = accumulator_v[28:5] - {13'd0, active_py, 10'd0};
+  assign v_plane  = accumulator_v[28:5];
+  assign v_row    = {1'b0, v_plane[21:11], active_py};
 
-  assign row_above = v_plane[23];
-  assign row_below = !v_plane[23] && (v_plane[22:11] > {1'b0, image_vmax});
-
+  // The window compares below hold only for a row inside the image. The
+  // transport stage replaces them for the two clamped rows.
   logic        plane_px;
   logic [7:0]  plane_fx;
   logic [13:0] plane_half;
   logic        plane_left;
   logic        plane_right;
-  logic [11:0] plane_row;
+  logic        plane_above;
+  logic        plane_below;
+  logic [4:0]  plane_slot;
   logic [7:0]  plane_fy;
+  logic        plane_high;
+  logic        plane_low;
 
   always_ff @(posedge step_clk) begin
     plane_px    <= px;
@@ -184,16 +201,12 @@ module warp_stepper (
     plane_half  <= u_stripe[24:11];
     plane_left  <= u_plane[23];
     plane_right <= !u_plane[23] && (u_plane[22:11] > image_imax);
-    if (row_above) begin
-      plane_row <= {11'd0, active_py};
-      plane_fy  <= 8'd0;
-    end else if (row_below) begin
-      plane_row <= {image_vmax, active_py};
-      plane_fy  <= 8'd255;
-    end else begin
-      plane_row <= {v_plane[21:11], active_py};
-      plane_fy  <= v_plane[10:3];
-    end
+    plane_above <= v_plane[23];
+    plane_below <= !v_plane[23] && (v_plane[22:11] > {1'b0, image_vmax});
+    plane_slot  <= v_row[4:0];
+    plane_fy    <= v_plane[10:3];
+    plane_high  <= $signed(v_row) > $signed(high_limit);
+    plane_low   <= v_row[11:0] < low_limit;
   end
 
   // ------------------------------------------------------------------------
@@ -225,8 +238,32 @@ module warp_stepper (
   assign column_low  = column_half[13];
   assign column_high = !column_half[13] && (column_half[12:0] > 13'd126);
 
-  assign ring_high = $signed({1'b0, plane_row}) > $signed(high_limit);
-  assign ring_low  = ring_high ? high_below_low : (plane_row < low_limit);
+  logic [4:0]  row_slot;
+  logic [7:0]  row_fy;
+  logic        row_high;
+  logic        row_low;
+
+  always_comb begin
+    if (plane_above) begin
+      row_slot = {4'd0, active_py};
+      row_fy   = 8'd0;
+      row_high = top_high;
+      row_low  = top_low;
+    end else if (plane_below) begin
+      row_slot = {image_vmax[3:0], active_py};
+      row_fy   = 8'd255;
+      row_high = bottom_high;
+      row_low  = bottom_low;
+    end else begin
+      row_slot = plane_slot;
+      row_fy   = plane_fy;
+      row_high = plane_high;
+      row_low  = plane_low;
+    end
+  end
+
+  assign ring_high = row_high;
+  assign ring_low  = row_high ? high_below_low : row_low;
 
   logic tr_ring;
   logic tr_column;
@@ -249,8 +286,8 @@ module warp_stepper (
       tr_slot <= high_slot;
       tr_fy   <= 8'd255;
     end else begin
-      tr_slot <= plane_row[4:0];
-      tr_fy   <= plane_fy;
+      tr_slot <= row_slot;
+      tr_fy   <= row_fy;
     end
     tr_ring   <= ring_high | ring_low;
     tr_column <= column_low | column_high;
