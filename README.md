@@ -26,25 +26,29 @@ placement at 926 ps. Clock tree, routing, GDS and the full sign-off run are
 not done yet.
 
 The following table gives each target against its measured result. Bench
-figures come from `signoff run --only lock,design,bench` and
-`--only coverage,mutants` on commit f5fd02c. Placement figures come from
-run 1 (`runs/run1_placement.rst`), which placed the first integrated RTL
-with 64 weight-table entries; the present RTL has 32.
+figures come from the CI run of commit bdf0ac2 (`signoff run --only
+lock,design,bench,mutants,goals`). Coverage comes from commit 92d0122.
+Placement figures come from run 1 (`runs/run1_placement.rst`), which
+placed the first integrated RTL with 64 weight-table entries. Run 2 placed
+32 entries but read an RTL in the middle of an edit, so its timing is not
+a result (`runs/run2_placement.rst`). The RTL changes that shorten the
+failing stages of run 1 (commits 78b2ef8 to 32c2678) pass the bench and
+have not been placed yet.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 (placement: >= -46 ps) | -127.3 ps after placement | run 1 | open |
 | Hold at FF, 8 ps uncertainty | WNS >= 0 | -7.3 ps after placement, before hold repair | run 1 | open |
-| Sample latency | <= 6 cycles | 6 cycles, every alignment | bench `align`, f5fd02c | met |
-| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | bench `workload`, f5fd02c | met |
-| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 10,080,345 (from band and stripe start of 771 cycles) | bench `workload`, f5fd02c | met |
+| Sample latency | <= 6 cycles | 6 cycles, every alignment | bench `align`, bdf0ac2 | met |
+| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | bench `workload`, bdf0ac2 | met |
+| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 10,080,345 (from the band and a stripe start of 771 cycles) | bench `workload`, bdf0ac2 | met |
 | SLVT share of cells | <= 28% | 5.8% | run 1 | met at placement |
 | Static IR drop per rail | <= 2% | not run | | open |
 | fakeram7_256x256 anywhere | none | absent from macro list, netlist and placed database | run 1 | GDS not built |
 | Utilization over the L | 52% | 52.0% (outline from synthesis area) | run 1 | routed area not known |
-| Synthesized cells | 50,000 planned, 100,000 locked bound | 98,953 at 64 entries | run 1 | planned size corrected |
-| Line and branch coverage | >= 90% | pass | coverage, f5fd02c (64 entries) | met |
-| Mutants | 26 of 30, 14 of 20 | pass, 6 survivors listed | mutants, f5fd02c (64 entries) | met |
+| Synthesized cells | 50,000 planned, 100,000 locked bound | 98,953 at 64 entries; 96,476 at 32 entries | runs 1 and 2 | planned size corrected |
+| Line and branch coverage | >= 90% | pass | 92d0122 | met |
+| Mutants | 85% of 30, 70% of 20 | 86.7% and 85.0% | bdf0ac2 | met |
 
 ## Closed and open
 
@@ -55,12 +59,13 @@ self-checking testbench of twelve runs; four-state X check; constraints for
 floorplan, macro and pin placement, power grid and scan flip-flop swap as
 scripts; placement at 926 ps.
 
-Open: placed setup timing (-127.3 ps against -46 ps); scan stitching, clock
-tree, routing, GDS and a full sign-off run; IR drop; the placement figures
-of the 32-entry RTL. Six mutants survive within the bars (a debug column
-bit while no strobe is shown, a weight-table index bit, a row-range bit of
-lane 1, and three control points in the register crossing and the warp
-generator's range); each needs a better test.
+Open: placed setup timing (-127.3 ps against -46 ps in run 1; the fixes
+are not yet placed); scan stitching, clock tree, routing, GDS and a full
+sign-off run (the checks that need them are listed in `signoff/pending`);
+IR drop. Six mutants survive within the bars: a weight-table index bit, a
+divisor bit of the reciprocal, a debug column bit while no strobe is shown,
+a row-range bit of lane 1, and two control points in the register crossing
+and the interrupt-enable write. Each needs a better test.
 
 ## Building and testing
 
