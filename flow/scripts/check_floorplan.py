@@ -242,6 +242,20 @@ def check(record, settings, report, legalized):
         return min([abs(xs[i] - x) for i in (index - 1, index) if 0 <= i < len(xs)], default=float("inf"))
 
     problems, worst = [], 0.0
+
+    # Before legalization a cell can sit between rows or over a halo, so the
+    # rows themselves are held to the reach: every point of a row must lie
+    # within reach of a tap in that row. Legalization then puts cells on rows.
+    if not legalized:
+        for row in record["rows"]:
+            xs = taps_by_row.get(round(row[1], 3), [])
+            points = [row[0], row[2]] + [(a + b) / 2 for a, b in zip(xs, xs[1:])]
+            distance = max(reach(row[1], x) for x in points)
+            worst = max(worst, distance)
+            if distance > TAP_REACH:
+                problems.append(f"row at y {row[1]:.2f} has a point {distance:.1f} um from a tap")
+        placed = []
+
     for cell in placed:
         # Globally placed cells are not on rows yet, so each is taken to the nearest one
         centre = (cell[3] + cell[5]) / 2
