@@ -348,7 +348,7 @@ positions for the weight smoother.
 
 ``Ku`` and ``Kv`` are ``wrap24``. The products before the shifts are exact
 (up to 38 bits for ``U`` and ``V``, 49 bits for the reciprocal products).
-The reciprocal unit is a restoring divider of one quotient bit per
+The reciprocal unit is a non-restoring divider of one quotient bit per
 stage and returns each result 25 cycles after it accepts the request, so
 each lane keeps up to three requests outstanding. The reciprocal is one unit low for ``Wc = 2^22``, so the projection is
 rounded rather than truncated, which makes the identity rotation exact
