@@ -48,7 +48,7 @@ have not been placed yet.
 | Utilization over the L | 52% | 52.0% (outline from synthesis area) | run 1 | routed area not known |
 | Synthesized cells | 50,000 planned, 100,000 locked bound | 98,953 at 64 entries; 96,476 at 32 entries | runs 1 and 2 | planned size corrected |
 | Line and branch coverage | >= 90% | pass | 92d0122 | met |
-| Mutants | 85% of 30, 70% of 20 | 86.7% and 85.0% | bdf0ac2 | met |
+| Mutants | 85% of 30, 70% of 20 | 86.7% and 85.0% (63921a0: pass) | bdf0ac2 | met |
 
 ## Closed and open
 
@@ -62,10 +62,10 @@ scripts; placement at 926 ps.
 Open: placed setup timing (-127.3 ps against -46 ps in run 1; the fixes
 are not yet placed); scan stitching, clock tree, routing, GDS and a full
 sign-off run (the checks that need them are listed in `signoff/pending`);
-IR drop. Six mutants survive within the bars: a weight-table index bit, a
+IR drop. Seven mutants survive within the bars (commit 63921a0): a weight-table index bit, a
 divisor bit of the reciprocal, a debug column bit while no strobe is shown,
-a row-range bit of lane 1, and two control points in the register crossing
-and the interrupt-enable write. Each needs a better test.
+a row-range bit of lane 1, the row-range maximum compare of lane 0, and two
+control points in the register crossing and the interrupt-enable write. Each needs a better test.
 
 ## Building and testing
 
