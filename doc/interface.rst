@@ -49,6 +49,8 @@ Port            Dir    Bits   Function
 ``sin_valid``   in     1      beat valid
 ``sin_ready``   out    1      beat accepted at a rising edge of ``clk``
                               when both are high
+``sin_first``   in     1      high with the first beat of a frame (stripe
+                              0, row 0, word group 0, exposure 0, beat 0)
 ``sin_data``    in     64     four 16-bit samples, column order from bit 0
 ==============  =====  =====  ==============================================
 
@@ -61,7 +63,17 @@ Each group is six beats: two beats of exposure 0 (long), two of exposure
 1 (medium) and two of exposure 2 (short), all for the same eight buffer
 columns. A row is therefore 192 beats. Rows follow from row 0 to row
 ``ROWS-1`` of the stripe, stripes follow from 0 to ``STRIPES-1``, and
-frames follow one another with no gap or marker.
+frames follow one another with no gap. ``sin_first`` marks the first beat
+of every frame and is low on every other beat.
+
+At each frame start the block looks for the frame marker: while it waits
+for a frame's first beat, ``sin_ready`` is high, and every beat with
+``sin_first`` = 0 is accepted and discarded. The beat with ``sin_first``
+= 1 is taken as beat 0 of the frame. Within a frame ``sin_first`` is not
+looked at. A source that was not reset with the core, and is part way
+through a frame, is therefore drained up to its next frame marker once
+software sets ``CTRL.ENABLE`` again, and the block and the source agree on
+every later beat.
 
 Stripe ``k`` covers buffer columns 0 to 255, which are image columns
 ``192k-32`` to ``192k+223``. Samples of columns outside the image (in
@@ -152,15 +164,27 @@ Port             Dir    Bits   Function
 ``mout_valid``   out    1      pixel valid
 ``mout_ready``   in     1      pixel accepted at a rising edge when both
                                are high
+``mout_first``   out    1      high with the first pixel of a frame
+                               (stripe 0, row 0, column 0)
 ``mout_data``    out    24     merged linear pixel, unsigned
 ===============  =====  =====  =============================================
 
 Pixels leave in processing order: for each frame, for each stripe ``k``
 from 0, for each row ``y`` from 0, the 192 image columns ``192k`` to
 ``192k+191`` from left to right. A frame of ``STRIPES`` stripes and
-``ROWS`` rows is exactly ``192 * STRIPES * ROWS`` pixels. ``mout_valid``
-and ``mout_data`` hold while ``mout_ready`` is low. Backpressure loses no
-pixel and does not change any value.
+``ROWS`` rows is exactly ``192 * STRIPES * ROWS`` pixels. ``mout_valid``,
+``mout_first`` and ``mout_data`` hold while ``mout_ready`` is low.
+Backpressure loses no pixel and does not change any value. A sink that was
+not reset with the core finds the start of the next frame by
+``mout_first``; the pixels of a frame cut short by a core reset are not
+sent again.
+
+``mout_ready`` is the one input that acts on logic in the cycle it
+arrives: it moves the output register and the output FIFO's read pointer
+directly, because a registered copy would come one cycle late and a
+registered output could then neither hold nor advance correctly. Its
+input budget of 325 ps leaves about 573 ps for this after the setup
+uncertainty.
 
 1.6 Debug observation (south edge)
 ----------------------------------
@@ -190,7 +214,9 @@ cycle in which its interpolated sample register holds the matching sample.
 Coordinates and samples stay in order, so the n-th sample strobe belongs
 to the n-th coordinate strobe. The distance between the two strobes is
 the sample latency of section 4.1. While ``DEBUG.SEL`` is 3, both strobes
-stay low.
+stay low. Between strobes, ``dbg_coord_slot`` and ``dbg_coord_col`` hold
+the last coordinate shown and ``dbg_sample`` the last sample shown, and
+all three are 0 after a core reset.
 
 2. Registers
 ============
@@ -214,7 +240,8 @@ Addr   Name            Access  Fields (reset value)
                                in reset as seen from ``pclk``
 0x010  CTRL            RW      [0] ENABLE (0); [1] COMMIT, write 1 to
                                request a commit, reads 1 while the commit
-                               is pending (0)
+                               is pending (0); [2] HOLD, while 1 no frame
+                               starts (0)
 0x014  STATUS          RO,     [0] BUSY (0), RO; [1] FRAME_DONE (0), W1C;
                        W1C     [2] RING_CLAMP (0), W1C; [3] COL_CLAMP (0),
                                W1C
@@ -276,7 +303,8 @@ a read-only register complete without error and have no effect.
 3.1 Frames
 ----------
 
-Setting ``CTRL.ENABLE`` starts a frame as soon as the engine is idle.
+Setting ``CTRL.ENABLE`` starts a frame as soon as the engine is idle and
+``CTRL.HOLD`` is 0.
 A frame start copies the staged registers to the active set if a commit is
 pending, and then takes input beats of stripe 0, row 0. When a frame ends
 and ``ENABLE`` is still 1, the next frame starts at once. Clearing
@@ -312,11 +340,17 @@ than the shared window                     from its lowest row, rows beyond
                                            ``RING_CLAMP`` is set. The block
                                            never deadlocks.
 A write to a staged register while a       The staged value changes at
-frame runs                                 once. The active value changes
+frame runs and no commit is pending        once. The active value changes
                                            only at the next frame start
                                            after a commit.
+A write to a staged register while a       Completes with ``apb_pslverr``
+commit is pending                          = 1 and no effect, so the
+                                           committed group is never mixed
+                                           with a later one.
 A commit requested while a commit is       One commit, of the staged values
 pending                                    at the frame start.
+A frame start while ``CTRL.HOLD`` is 1     No frame starts until HOLD is
+                                           written 0.
 A weight-table write or read while         Completes with ``apb_pslverr`` = 1
 ``BUSY`` is 1                              and no effect; a read returns 0.
 A weight-table access while ``BUSY`` is 0  Carried out.
@@ -338,8 +372,15 @@ same cycle                                 stays set.
 Software writes the staged registers in any order and then writes
 ``CTRL.COMMIT`` = 1. At the first frame start after that write, every
 staged register is copied into the active set in the same cycle, and
-``COMMIT`` reads 0 again. A frame therefore never mixes old and new
-settings. Reads of a staged register return the staged value.
+``COMMIT`` reads 0 again. Until then, writes to staged registers complete
+with ``apb_pslverr`` = 1 and no effect; software that has the next group
+ready waits for ``COMMIT`` to read 0. A frame therefore never mixes old and
+new settings. Reads of a staged register return the staged value.
+
+The weight tables are written only while ``BUSY`` is 0. Software that
+loads them while ``ENABLE`` may be 1 first writes ``CTRL.HOLD`` = 1, waits
+for ``BUSY`` = 0, loads every entry, and then writes ``HOLD`` = 0. No frame
+starts in between, so a frame never uses a partly loaded table.
 
 4. Performance
 ==============
@@ -394,7 +435,10 @@ its synchronizer after ``rst_n`` rises:
 After ``rst_n`` rises, ``gyro_ready`` is first high within 4 ``clk``
 cycles.
 ``sin_ready`` stays low until software sets ``CTRL.ENABLE``, since ENABLE
-resets to 0. APB accesses to the ``clk`` domain complete with
+resets to 0. The first frame after the reset then takes its beat 0 from
+the next beat with ``sin_first`` = 1 (section 1.2), discarding any beats of
+an interrupted frame before it, and its first pixel carries
+``mout_first``. APB accesses to the ``clk`` domain complete with
 ``apb_pslverr`` = 1 until BRIDGE.CORE_RESET has fallen, which takes at
 most 3 ``pclk`` cycles after ``rst_n`` rises. An access that starts in the
 first ``pclk`` cycle after ``rst_n`` rises therefore completes with

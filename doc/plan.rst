@@ -368,7 +368,10 @@ the eight knots:
    hi = min(max((vmax >> 10) + 2, 3), ROWS - 1)
 
 Because the positions lie between knots, every row that a window of the
-row can reach after the image clamp of 4.4 lies in ``lo`` to ``hi``.
+row can reach after the image clamp of 4.4 lies in ``lo`` to ``hi``. The
+range is clipped to the image (``hi`` is at most ``ROWS - 1``), so the last
+output rows of a stripe need no row past the image and a stripe, and the
+last frame, complete without any later input.
 
 4.4 Source coordinate and clamps
 --------------------------------
@@ -381,25 +384,35 @@ complement, so ``x = -1`` has ``px = 1``):
    u1 = u - (px << 10)          i  = u1 >> 11      fx = (u1 >> 3) & 255
    v1 = v - (py << 10)          iv = v1 >> 11      fy = (v1 >> 3) & 255
 
+The fractions run from 0 to 256. A fraction of 256 ("far") selects the
+window's far sample exactly; it arises only from the clamps below. The
+RTL carries each fraction as 8 bits and a far flag, and the far flag
+makes the corner assignment take the far column or row for both of the
+window's columns or rows, with the fraction 0 (section 4.6).
+
 **Image clamp.** With ``imax = (192 * STRIPES - 4) / 2`` and
 ``vmaxi = (ROWS - 4) / 2``: if ``i < 0`` then ``i = 0`` and ``fx = 0``; if
-``i > imax`` then ``i = imax`` and ``fx = 255``. Rows likewise with
-``iv``, ``vmaxi`` and ``fy``. Then ``cimg = 2i + px`` and ``r0 = 2iv + py``.
+``i > imax`` then ``i = imax`` and ``fx = 256``. Rows likewise with
+``iv``, ``vmaxi`` and ``fy``. So a source coordinate on the last two
+image rows or columns reads the sample there exactly, and an identity pose
+returns every pixel of the image unchanged, edges included. Then ``cimg = 2i + px`` and ``r0 = 2iv + py``.
 The window's rows ``r0`` and ``r0 + 2`` and columns ``cimg`` and
 ``cimg + 2`` then lie in the image, so margin columns outside the image
 are never read.
 
 **Buffer clamp.** ``c = cimg - (192k - 32)``. If ``c < 0`` then
 ``c = px`` and ``fx = 0``; if ``c > 252 + px`` then ``c = 252 + px`` and
-``fx = 255``. Either sets COL_CLAMP.
+``fx = 256``. Either sets COL_CLAMP. A source column outside the
+stripe's 256 buffer columns therefore never wraps to the other side of the
+buffer.
 
 **Window clamp.** If ``r0 + 2 > win_hi`` then
-``r0 = win_hi - 2 - ((win_hi - py) & 1)`` and ``fy = 255``. If
+``r0 = win_hi - 2 - ((win_hi - py) & 1)`` and ``fy = 256``. If
 ``r0 < win_lo`` then ``r0 = win_lo + ((win_lo ^ py) & 1)`` and ``fy = 0``.
 Either sets RING_CLAMP.
 
 The transport register then holds ``s = r0[4:0]``, ``c`` (8 bits), ``fx``
-and ``fy``.
+and ``fy`` (8 bits each) and their far flags.
 
 **Shared window.** At each ``row_start``, with ``LO`` the least ``lo`` and
 ``HI`` the greatest ``hi`` of the three lanes, and ``plo`` the previous
@@ -441,7 +454,7 @@ in bank ``{r[1], w[0]}`` at address ``{r[4:2], r[0], w[4:1]}``.
 --------------------------
 
 With 16-bit corners ``A``, ``B``, ``C``, ``D`` and fractions ``fx``,
-``fy``:
+``fy`` from 0 to 256:
 
 .. code-block:: text
 
@@ -450,7 +463,11 @@ With 16-bit corners ``A``, ``B``, ``C``, ``D`` and fractions ``fx``,
    smp = (top * (256 - fy) + bot * fy + 32768) >> 16
 
 The RTL forms the same value as differences: ``top = (A << 8) + (B - A)
-* fx`` and ``smp = ((top << 8) + (bot - top) * fy + 32768) >> 16``.
+* fx`` and ``smp = ((top << 8) + (bot - top) * fy + 32768) >> 16``. A far
+flag in x replaces ``A`` by ``B`` and ``C`` by ``D`` and sets ``fx`` to 0,
+and a far flag in y replaces ``A`` by ``C`` and ``B`` by ``D`` and sets
+``fy`` to 0, which gives the same value as a fraction of 256 with 8-bit
+multipliers.
 
 4.7 Merge
 ---------
@@ -643,7 +660,12 @@ Interface   Clock     Input delay  Output delay
 
 The ready signal of each interface takes the same budget as its data.
 Every input is registered before any logic, and every output comes from a
-register. Uncertainty is 28 ps for setup and 8 ps for hold on every clock
+register, with one exception: ``mout_ready`` moves the output register
+and the output FIFO's read pointer in the cycle it arrives. A registered
+copy would arrive one cycle late, and the output register could then
+neither hold a pixel (sending it twice) nor advance (losing it) correctly.
+The 325 ps input budget leaves about 573 ps for that logic after the
+28 ps of uncertainty. Uncertainty is 28 ps for setup and 8 ps for hold on every clock
 in both modes. Setup is checked at SS (0.63 V, 100 C) and hold at SS and
 FF, with 5% OCV derates on cells and nets and 10% on the macros, which
 have typical views only.
@@ -700,3 +722,5 @@ are applied together with the records of frame ``f`` early in frame
 frame, so that no further frame starts. The first record of every case
 has RESTART = 1, so that a case run again after a core reset gives the
 same results. Weight-table writes appear only among the writes of frame 0.
+The bench drives ``sin_first`` with the first beat of every frame and
+expects ``mout_first`` with the first pixel of every frame.

@@ -66,6 +66,11 @@ STAGED_REGISTERS = {
     GAIN2:        (0x0000FFFF, 0x4000),
 }
 
+# CTRL bits
+ENABLE = 1 << 0
+COMMIT = 1 << 1
+HOLD   = 1 << 2
+
 # STATUS bits
 BUSY       = 1 << 0
 FRAME_DONE = 1 << 1
@@ -252,13 +257,13 @@ def source_coordinate(u, v, x, y, stripe, stripes, rows, win_lo, win_hi):
         i, fx = 0, 0
         events |= IMAGE_LEFT
     elif i > imax:
-        i, fx = imax, 255
+        i, fx = imax, 256
         events |= IMAGE_RIGHT
     if iv < 0:
         iv, fy = 0, 0
         events |= IMAGE_TOP
     elif iv > vmaxi:
-        iv, fy = vmaxi, 255
+        iv, fy = vmaxi, 256
         events |= IMAGE_BOTTOM
     column = 2 * i + px
     r0 = 2 * iv + py
@@ -270,13 +275,13 @@ def source_coordinate(u, v, x, y, stripe, stripes, rows, win_lo, win_hi):
         c, fx = px, 0
         events |= BUFFER_LEFT
     elif c > 252 + px:
-        c, fx = 252 + px, 255
+        c, fx = 252 + px, 256
         events |= BUFFER_RIGHT
 
     # window clamp
     if r0 + 2 > win_hi:
         r0 = win_hi - 2 - ((win_hi - py) & 1)
-        fy = 255
+        fy = 256
         events |= WINDOW_HIGH
     if r0 < win_lo:
         r0 = win_lo + ((win_lo ^ py) & 1)
@@ -332,6 +337,7 @@ def window_reads(slot, column):
 # Bilinear interpolation and merge
 # ===========================================================================
 
+# Fractions run from 0 to 256, where 256 selects the far corner exactly
 def bilinear(a, b, c, d, fx, fy):
     top = a * (256 - fx) + b * fx
     bottom = c * (256 - fx) + d * fx
@@ -485,6 +491,7 @@ class HdrModel:
         self.staged = {addr: reset for addr, (_, reset) in STAGED_REGISTERS.items()}
         self.active = dict(self.staged)
         self.enable = 0
+        self.hold = 0
         self.commit_pending = 0
         self.status = 0
         self.irq_enable = 0
@@ -509,10 +516,13 @@ class HdrModel:
         addr &= 0xFFC
         data &= 0xFFFFFFFF
         if addr in STAGED_REGISTERS:
+            if self.commit_pending:
+                return True
             self.staged[addr] = data & STAGED_REGISTERS[addr][0]
         elif addr == CTRL:
-            self.enable = data & 1
-            if data & 2:
+            self.enable = data & ENABLE
+            self.hold = (data & HOLD) >> 2
+            if data & COMMIT:
                 self.commit_pending = 1
         elif addr == STATUS:
             self.status &= ~(data & (FRAME_DONE | RING_CLAMP | COL_CLAMP))
@@ -538,7 +548,8 @@ class HdrModel:
         if addr in STAGED_REGISTERS:
             return self.staged[addr], False
         if addr == CTRL:
-            return self.enable | (self.commit_pending << 1), False
+            return (self.enable | (self.commit_pending << 1)
+                    | (self.hold << 2)), False
         if addr == STATUS:
             return self.status | (BUSY if self.busy else 0), False
         if addr == IRQ_ENABLE:
@@ -592,6 +603,8 @@ class HdrModel:
     # -----------------------------------------------------------------------
 
     def start_frame(self):
+        if self.hold:
+            raise ModelError("frame start while CTRL.HOLD is 1")
         if self.commit_pending:
             self.active = dict(self.staged)
             self.commit_pending = 0

@@ -32,6 +32,7 @@ module apb_regs #(
 
   // Active configuration
   output logic                  ctrl_enable,
+  output logic                  ctrl_hold,
   output logic [4:0]            cfg_stripes,
   output logic [11:0]           cfg_rows,
   output logic [11:0]           cfg_cx,
@@ -232,9 +233,11 @@ module apb_regs #(
   // Address decode, clk domain
   // ------------------------------------------------------------------------
 
+  logic        commit_pending;
   logic        write_access;
   logic        register_hit;
   logic        staged_hit;
+  logic        staged_locked;
   logic        config_write;
   logic        table_hit;
   logic        table_index_ok;
@@ -245,7 +248,7 @@ module apb_regs #(
 
   assign write_access   = access & access_write;
   assign staged_hit     = (access_addr >= ADDR_GEOMETRY) & (access_addr <= ADDR_GAIN2);
-  assign config_write   = write_access & (staged_hit
+  assign config_write   = write_access & ((staged_hit & ~commit_pending)
                                           | (access_addr == ADDR_CTRL)
                                           | (access_addr == ADDR_IRQ_ENABLE)
                                           | (access_addr == ADDR_DEBUG));
@@ -259,7 +262,6 @@ module apb_regs #(
   // Configuration registers, gated clock
   // ------------------------------------------------------------------------
 
-  logic        commit_pending;
   logic        commit_request;
   logic        commit_apply;
   logic [3:1]  irq_enable;
@@ -291,11 +293,15 @@ module apb_regs #(
   always_ff @(posedge config_clk) begin
     if (core_rst) begin
       ctrl_enable <= 1'b0;
+      ctrl_hold   <= 1'b0;
       irq_enable  <= '0;
       cfg_dbg_sel <= 2'd3;
     end else if (write_access) begin
       case (access_addr)
-        ADDR_CTRL:       ctrl_enable <= access_wdata[0];
+        ADDR_CTRL: begin
+          ctrl_enable <= access_wdata[0];
+          ctrl_hold   <= access_wdata[2];
+        end
         ADDR_IRQ_ENABLE: irq_enable  <= access_wdata[3:1];
         ADDR_DEBUG:      cfg_dbg_sel <= access_wdata[1:0];
         default: begin
@@ -316,7 +322,10 @@ module apb_regs #(
     end
   end
 
-  // Staged set
+  // Staged set. While a commit is pending, a write to it is refused, so
+  // the group that was committed reaches the active set unchanged.
+  assign staged_locked = write_access & staged_hit & commit_pending;
+
   always_ff @(posedge config_clk) begin
     if (core_rst) begin
       staged_stripes       <= RESET_STRIPES;
@@ -333,7 +342,7 @@ module apb_regs #(
       staged_gain[0]       <= RESET_GAIN0;
       staged_gain[1]       <= RESET_GAIN1;
       staged_gain[2]       <= RESET_GAIN2;
-    end else if (write_access) begin
+    end else if (write_access & ~commit_pending) begin
       case (access_addr)
         ADDR_GEOMETRY: begin
           staged_stripes <= access_wdata[4:0];
@@ -440,7 +449,7 @@ module apb_regs #(
     register_hit   = 1'b1;
     register_rdata = '0;
     case (access_addr)
-      ADDR_CTRL:         register_rdata = {30'd0, commit_pending, ctrl_enable};
+      ADDR_CTRL:         register_rdata = {29'd0, ctrl_hold, commit_pending, ctrl_enable};
       ADDR_STATUS:       register_rdata = {28'd0, status_flags, busy};
       ADDR_IRQ_ENABLE:   register_rdata = {28'd0, irq_enable, 1'b0};
       ADDR_FRAME_COUNT:  register_rdata = {16'd0, frame_count};
@@ -498,7 +507,7 @@ module apb_regs #(
       end
     end else if (access & ~table_go) begin
       access_done = 1'b1;
-      done_slverr = ~register_hit;
+      done_slverr = ~register_hit | staged_locked;
       if (~access_write & register_hit) begin
         done_rdata = register_rdata;
       end

@@ -11,6 +11,7 @@ module bilinear (
   // Window register of the strip buffer, [bank row][left, right]
   input  logic                  win_valid,
   input  logic                  win_flip,
+  input  logic                  win_top_row,
   input  logic [1:0][1:0][15:0] win_sample,
   input  logic [7:0]            win_fx,
   input  logic [7:0]            win_fy,
@@ -41,8 +42,9 @@ module bilinear (
   logic [15:0] corner_c;
   logic [15:0] corner_d;
 
-  assign corner_a = win_flip ? win_sample[1][0] : win_sample[0][0];
-  assign corner_b = win_flip ? win_sample[1][1] : win_sample[0][1];
+  // The top row is the bottom one for a far flag in y
+  assign corner_a = win_top_row ? win_sample[1][0] : win_sample[0][0];
+  assign corner_b = win_top_row ? win_sample[1][1] : win_sample[0][1];
   assign corner_c = win_flip ? win_sample[0][0] : win_sample[1][0];
   assign corner_d = win_flip ? win_sample[0][1] : win_sample[1][1];
 

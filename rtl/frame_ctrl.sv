@@ -8,6 +8,7 @@ module frame_ctrl (
 
   // Control and geometry
   input  logic                 ctrl_enable,
+  input  logic                 ctrl_hold,
   input  logic [4:0]           cfg_stripes,
   input  logic [11:0]          cfg_rows,
 
@@ -80,7 +81,7 @@ module frame_ctrl (
   assign read_done  = (read_stripe == cfg_stripes);
   assign write_done = (write_stripe == cfg_stripes);
   assign frame_end  = running & read_done & write_done & (inflight == 7'd0);
-  assign start_now  = ctrl_enable & (~running | frame_end);
+  assign start_now  = ctrl_enable & ~ctrl_hold & (~running | frame_end);
 
   // The parity resets to 1, so that the first frame after reset is frame 0
   always_ff @(posedge clk) begin

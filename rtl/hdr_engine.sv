@@ -13,6 +13,7 @@ module hdr_engine #(
   // Stripe input
   input  logic         sin_valid,
   output logic         sin_ready,
+  input  logic         sin_first,
   input  logic [63:0]  sin_data,
 
   // Gyro records
@@ -34,6 +35,7 @@ module hdr_engine #(
   // Merged output
   output logic         mout_valid,
   input  logic         mout_ready,
+  output logic         mout_first,
   output logic [23:0]  mout_data,
 
   // Debug observation
@@ -93,6 +95,7 @@ module hdr_engine #(
   logic [2:0]           lane_ring_clamp;
   logic [2:0]           lane_col_clamp;
   logic                 ctrl_enable;
+  logic                 ctrl_hold;
   logic [4:0]           cfg_stripes;
   logic [11:0]          cfg_rows;
   logic [11:0]          cfg_cx;
@@ -137,6 +140,7 @@ module hdr_engine #(
     .ev_ring_clamp    (|lane_ring_clamp),
     .ev_col_clamp     (|lane_col_clamp),
     .ctrl_enable      (ctrl_enable),
+    .ctrl_hold        (ctrl_hold),
     .cfg_stripes      (cfg_stripes),
     .cfg_rows         (cfg_rows),
     .cfg_cx           (cfg_cx),
@@ -210,6 +214,7 @@ module hdr_engine #(
     .clk           (clk),
     .core_rst      (core_rst),
     .ctrl_enable   (ctrl_enable),
+    .ctrl_hold     (ctrl_hold),
     .cfg_stripes   (cfg_stripes),
     .cfg_rows      (cfg_rows),
     .frame_start   (frame_start),
@@ -238,6 +243,7 @@ module hdr_engine #(
     .scan_en     (scan_en),
     .sin_valid   (sin_valid),
     .sin_ready   (sin_ready),
+    .sin_first   (sin_first),
     .sin_data    (sin_data),
     .frame_start (frame_start),
     .in_frame    (in_frame),
@@ -261,6 +267,8 @@ module hdr_engine #(
   logic [2:0][7:0]   tr_col;
   logic [2:0][7:0]   tr_fx;
   logic [2:0][7:0]   tr_fy;
+  logic [2:0]        tr_far_x;
+  logic [2:0]        tr_far_y;
   logic [2:0]        smp_valid;
   logic [2:0][15:0]  smp;
   logic [2:0]        smp_next_valid;
@@ -279,6 +287,7 @@ module hdr_engine #(
   // Lane 0
   logic                  win_valid_0;
   logic                  win_flip_0;
+  logic                  win_top_row_0;
   logic [1:0][1:0][15:0] win_sample_0;
   logic [7:0]            win_fx_0;
   logic [7:0]            win_fy_0;
@@ -311,29 +320,34 @@ module hdr_engine #(
     .tr_col        (tr_col[0]),
     .tr_fx         (tr_fx[0]),
     .tr_fy         (tr_fy[0]),
+    .tr_far_x      (tr_far_x[0]),
+    .tr_far_y      (tr_far_y[0]),
     .ev_ring_clamp (lane_ring_clamp[0]),
     .ev_col_clamp  (lane_col_clamp[0])
   );
 
   strip_buffer u_strip_buffer_0 (
-    .clk        (clk),
-    .core_rst   (core_rst),
-    .scan_en    (scan_en),
-    .busy       (busy),
-    .adv        (adv),
-    .tr_slot    (tr_slot[0]),
-    .tr_col     (tr_col[0]),
-    .tr_fx      (tr_fx[0]),
-    .tr_fy      (tr_fy[0]),
-    .wr_go      (wr_go),
-    .wr_slot    (wr_slot),
-    .wr_word    (wr_word),
-    .wr_data    (grp_data[0]),
-    .win_valid  (win_valid_0),
-    .win_flip   (win_flip_0),
-    .win_sample (win_sample_0),
-    .win_fx     (win_fx_0),
-    .win_fy     (win_fy_0)
+    .clk         (clk),
+    .core_rst    (core_rst),
+    .scan_en     (scan_en),
+    .busy        (busy),
+    .adv         (adv),
+    .tr_slot     (tr_slot[0]),
+    .tr_col      (tr_col[0]),
+    .tr_fx       (tr_fx[0]),
+    .tr_fy       (tr_fy[0]),
+    .tr_far_x    (tr_far_x[0]),
+    .tr_far_y    (tr_far_y[0]),
+    .wr_go       (wr_go),
+    .wr_slot     (wr_slot),
+    .wr_word     (wr_word),
+    .wr_data     (grp_data[0]),
+    .win_valid   (win_valid_0),
+    .win_flip    (win_flip_0),
+    .win_top_row (win_top_row_0),
+    .win_sample  (win_sample_0),
+    .win_fx      (win_fx_0),
+    .win_fy      (win_fy_0)
   );
 
   bilinear u_bilinear_0 (
@@ -343,6 +357,7 @@ module hdr_engine #(
     .busy           (busy),
     .win_valid      (win_valid_0),
     .win_flip       (win_flip_0),
+    .win_top_row    (win_top_row_0),
     .win_sample     (win_sample_0),
     .win_fx         (win_fx_0),
     .win_fy         (win_fy_0),
@@ -355,6 +370,7 @@ module hdr_engine #(
   // Lane 1
   logic                  win_valid_1;
   logic                  win_flip_1;
+  logic                  win_top_row_1;
   logic [1:0][1:0][15:0] win_sample_1;
   logic [7:0]            win_fx_1;
   logic [7:0]            win_fy_1;
@@ -387,29 +403,34 @@ module hdr_engine #(
     .tr_col        (tr_col[1]),
     .tr_fx         (tr_fx[1]),
     .tr_fy         (tr_fy[1]),
+    .tr_far_x      (tr_far_x[1]),
+    .tr_far_y      (tr_far_y[1]),
     .ev_ring_clamp (lane_ring_clamp[1]),
     .ev_col_clamp  (lane_col_clamp[1])
   );
 
   strip_buffer u_strip_buffer_1 (
-    .clk        (clk),
-    .core_rst   (core_rst),
-    .scan_en    (scan_en),
-    .busy       (busy),
-    .adv        (adv),
-    .tr_slot    (tr_slot[1]),
-    .tr_col     (tr_col[1]),
-    .tr_fx      (tr_fx[1]),
-    .tr_fy      (tr_fy[1]),
-    .wr_go      (wr_go),
-    .wr_slot    (wr_slot),
-    .wr_word    (wr_word),
-    .wr_data    (grp_data[1]),
-    .win_valid  (win_valid_1),
-    .win_flip   (win_flip_1),
-    .win_sample (win_sample_1),
-    .win_fx     (win_fx_1),
-    .win_fy     (win_fy_1)
+    .clk         (clk),
+    .core_rst    (core_rst),
+    .scan_en     (scan_en),
+    .busy        (busy),
+    .adv         (adv),
+    .tr_slot     (tr_slot[1]),
+    .tr_col      (tr_col[1]),
+    .tr_fx       (tr_fx[1]),
+    .tr_fy       (tr_fy[1]),
+    .tr_far_x    (tr_far_x[1]),
+    .tr_far_y    (tr_far_y[1]),
+    .wr_go       (wr_go),
+    .wr_slot     (wr_slot),
+    .wr_word     (wr_word),
+    .wr_data     (grp_data[1]),
+    .win_valid   (win_valid_1),
+    .win_flip    (win_flip_1),
+    .win_top_row (win_top_row_1),
+    .win_sample  (win_sample_1),
+    .win_fx      (win_fx_1),
+    .win_fy      (win_fy_1)
   );
 
   bilinear u_bilinear_1 (
@@ -419,6 +440,7 @@ module hdr_engine #(
     .busy           (busy),
     .win_valid      (win_valid_1),
     .win_flip       (win_flip_1),
+    .win_top_row    (win_top_row_1),
     .win_sample     (win_sample_1),
     .win_fx         (win_fx_1),
     .win_fy         (win_fy_1),
@@ -431,6 +453,7 @@ module hdr_engine #(
   // Lane 2
   logic                  win_valid_2;
   logic                  win_flip_2;
+  logic                  win_top_row_2;
   logic [1:0][1:0][15:0] win_sample_2;
   logic [7:0]            win_fx_2;
   logic [7:0]            win_fy_2;
@@ -463,29 +486,34 @@ module hdr_engine #(
     .tr_col        (tr_col[2]),
     .tr_fx         (tr_fx[2]),
     .tr_fy         (tr_fy[2]),
+    .tr_far_x      (tr_far_x[2]),
+    .tr_far_y      (tr_far_y[2]),
     .ev_ring_clamp (lane_ring_clamp[2]),
     .ev_col_clamp  (lane_col_clamp[2])
   );
 
   strip_buffer u_strip_buffer_2 (
-    .clk        (clk),
-    .core_rst   (core_rst),
-    .scan_en    (scan_en),
-    .busy       (busy),
-    .adv        (adv),
-    .tr_slot    (tr_slot[2]),
-    .tr_col     (tr_col[2]),
-    .tr_fx      (tr_fx[2]),
-    .tr_fy      (tr_fy[2]),
-    .wr_go      (wr_go),
-    .wr_slot    (wr_slot),
-    .wr_word    (wr_word),
-    .wr_data    (grp_data[2]),
-    .win_valid  (win_valid_2),
-    .win_flip   (win_flip_2),
-    .win_sample (win_sample_2),
-    .win_fx     (win_fx_2),
-    .win_fy     (win_fy_2)
+    .clk         (clk),
+    .core_rst    (core_rst),
+    .scan_en     (scan_en),
+    .busy        (busy),
+    .adv         (adv),
+    .tr_slot     (tr_slot[2]),
+    .tr_col      (tr_col[2]),
+    .tr_fx       (tr_fx[2]),
+    .tr_fy       (tr_fy[2]),
+    .tr_far_x    (tr_far_x[2]),
+    .tr_far_y    (tr_far_y[2]),
+    .wr_go       (wr_go),
+    .wr_slot     (wr_slot),
+    .wr_word     (wr_word),
+    .wr_data     (grp_data[2]),
+    .win_valid   (win_valid_2),
+    .win_flip    (win_flip_2),
+    .win_top_row (win_top_row_2),
+    .win_sample  (win_sample_2),
+    .win_fx      (win_fx_2),
+    .win_fy      (win_fy_2)
   );
 
   bilinear u_bilinear_2 (
@@ -495,6 +523,7 @@ module hdr_engine #(
     .busy           (busy),
     .win_valid      (win_valid_2),
     .win_flip       (win_flip_2),
+    .win_top_row    (win_top_row_2),
     .win_sample     (win_sample_2),
     .win_fx         (win_fx_2),
     .win_fy         (win_fy_2),
@@ -520,6 +549,7 @@ module hdr_engine #(
     .smp         (smp),
     .mout_valid  (mout_valid),
     .mout_ready  (mout_ready),
+    .mout_first  (mout_first),
     .mout_data   (mout_data),
     .pos_retire  (pos_retire),
     .fifo_count  (fifo_count),

@@ -16,6 +16,7 @@ module merge #(
 
   output logic             mout_valid,
   input  logic             mout_ready,
+  output logic             mout_first,
   output logic [23:0]      mout_data,
 
   output logic             pos_retire,
@@ -278,18 +279,35 @@ module merge #(
   // Output FIFO
   // ==========================================================================
 
+  // A frame starts only once every position of the one before has retired,
+  // and a position retires no earlier than its FIFO write, so the first
+  // write after a frame start is the frame's first pixel.
+  logic first_pending;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      first_pending <= 1'b0;
+    end else if (frame_start) begin
+      first_pending <= 1'b1;
+    end else if (divided_slot[1]) begin
+      first_pending <= 1'b0;
+    end
+  end
+
   output_fifo #(
     .DEPTH (hdr_pkg::FIFO_DEPTH),
     .WIDTH (24)
   ) u_fifo (
-    .clk       (clk),
-    .core_rst  (core_rst),
-    .push      (divided_slot[1]),
-    .push_data (quotient),
-    .out_valid (mout_valid),
-    .out_ready (mout_ready),
-    .out_data  (mout_data),
-    .count     (count)
+    .clk        (clk),
+    .core_rst   (core_rst),
+    .push       (divided_slot[1]),
+    .push_first (first_pending),
+    .push_data  (quotient),
+    .out_valid  (mout_valid),
+    .out_ready  (mout_ready),
+    .out_first  (mout_first),
+    .out_data   (mout_data),
+    .count      (count)
   );
 
   assign fifo_count = 7'(count);

@@ -10,9 +10,11 @@ module output_fifo #(
   input  logic                   clk,
   input  logic                   core_rst,
   input  logic                   push,
+  input  logic                   push_first,
   input  logic [WIDTH-1:0]       push_data,
   output logic                   out_valid,
   input  logic                   out_ready,
+  output logic                   out_first,
   output logic [WIDTH-1:0]       out_data,
   output logic [COUNT_WIDTH-1:0] count
 );
@@ -22,6 +24,7 @@ module output_fifo #(
   localparam int POINTER_WIDTH = $clog2(STORE_DEPTH);
 
   logic [STORE_DEPTH-1:0][WIDTH-1:0] store;
+  logic [STORE_DEPTH-1:0]            store_first;
   logic [POINTER_WIDTH-1:0]          write_pointer;
   logic [POINTER_WIDTH-1:0]          read_pointer;
   logic                              pop;
@@ -68,7 +71,20 @@ module output_fifo #(
 
   always_ff @(posedge clk) begin
     if (store_write) begin
-      store[write_pointer] <= push_data;
+      store[write_pointer]       <= push_data;
+      store_first[write_pointer] <= push_first;
+    end
+  end
+
+  // The marker is a control output, so it is reset and falls whenever the
+  // output register empties.
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      out_first <= 1'b0;
+    end else if (from_store) begin
+      out_first <= store_first[read_pointer];
+    end else if (out_free) begin
+      out_first <= bypass & push_first;
     end
   end
 

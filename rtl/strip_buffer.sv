@@ -14,6 +14,8 @@ module strip_buffer (
   input  logic [7:0]            tr_col,
   input  logic [7:0]            tr_fx,
   input  logic [7:0]            tr_fy,
+  input  logic                  tr_far_x,
+  input  logic                  tr_far_y,
 
   // Head word group of the stripe writer
   input  logic                  wr_go,
@@ -24,6 +26,7 @@ module strip_buffer (
   // Window register, [bank row][left, right]
   output logic                  win_valid,
   output logic                  win_flip,
+  output logic                  win_top_row,
   output logic [1:0][1:0][15:0] win_sample,
   output logic [7:0]            win_fx,
   output logic [7:0]            win_fy
@@ -61,6 +64,8 @@ module strip_buffer (
   logic [7:0] coord_col;
   logic [7:0] coord_fx;
   logic [7:0] coord_fy;
+  logic       coord_far_x;
+  logic       coord_far_y;
 
   // The data fields load on every lane clock, because the transport register
   // holds its position until adv and only coord_valid qualifies a read.
@@ -72,10 +77,12 @@ module strip_buffer (
   end
 
   always_ff @(posedge lane_clk) begin
-    coord_slot <= tr_slot;
-    coord_col  <= tr_col;
-    coord_fx   <= tr_fx;
-    coord_fy   <= tr_fy;
+    coord_slot  <= tr_slot;
+    coord_col   <= tr_col;
+    coord_fx    <= tr_fx;
+    coord_fy    <= tr_fy;
+    coord_far_x <= tr_far_x;
+    coord_far_y <= tr_far_y;
   end
 
   // ------------------------------------------------------------------------
@@ -184,12 +191,18 @@ module strip_buffer (
 
   logic       select_valid;
   logic       select_flip;
+  logic       select_top_row;
   logic [2:0] select_left_lane;
   logic [2:0] select_right_lane;
   logic       select_left_parity;
   logic       select_right_parity;
   logic [7:0] select_fx;
   logic [7:0] select_fy;
+  logic [2:0] right_lane;
+  logic       right_parity;
+
+  assign right_lane   = coord_col[2:0] + 3'd2;
+  assign right_parity = coord_col[3] ^ word_span;
 
   always_ff @(posedge lane_clk) begin
     if (core_rst)
@@ -198,12 +211,15 @@ module strip_buffer (
       select_valid <= coord_valid;
   end
 
+  // A far flag points the near column or row at the far one, so that the
+  // data path keeps its muxes and the far sample reaches both corners.
   always_ff @(posedge lane_clk) begin
     select_flip         <= coord_slot[1];
-    select_left_lane    <= coord_col[2:0];
-    select_right_lane   <= coord_col[2:0] + 3'd2;
-    select_left_parity  <= coord_col[3];
-    select_right_parity <= coord_col[3] ^ word_span;
+    select_top_row      <= coord_slot[1] ^ coord_far_y;
+    select_left_lane    <= coord_far_x ? right_lane : coord_col[2:0];
+    select_right_lane   <= right_lane;
+    select_left_parity  <= coord_far_x ? right_parity : coord_col[3];
+    select_right_parity <= right_parity;
     select_fx           <= coord_fx;
     select_fy           <= coord_fy;
   end
@@ -235,10 +251,11 @@ module strip_buffer (
   end
 
   always_ff @(posedge lane_clk) begin
-    win_flip   <= select_flip;
-    win_sample <= column_sample;
-    win_fx     <= select_fx;
-    win_fy     <= select_fy;
+    win_flip    <= select_flip;
+    win_top_row <= select_top_row;
+    win_sample  <= column_sample;
+    win_fx      <= select_fx;
+    win_fy      <= select_fy;
   end
 
 endmodule

@@ -10,6 +10,7 @@ module stripe_writer (
   // Stripe input
   input  logic              sin_valid,
   output logic              sin_ready,
+  input  logic              sin_first,
   input  logic [63:0]       sin_data,
 
   // Frame and geometry
@@ -31,8 +32,11 @@ module stripe_writer (
   logic        input_clk;
   logic        in_valid;
   logic        in_ready;
+  logic        in_first;
   logic [63:0] in_data;
   logic        beat;
+  logic        seeking;
+  logic        take;
 
   clock_gate u_input_gate (
     .clk     (clk),
@@ -49,7 +53,8 @@ module stripe_writer (
   end
 
   always_ff @(posedge input_clk) begin
-    in_data <= sin_data;
+    in_first <= sin_first;
+    in_data  <= sin_data;
   end
 
   always_ff @(posedge clk) begin
@@ -60,6 +65,21 @@ module stripe_writer (
   end
 
   assign beat = in_valid & in_ready;
+
+  // ------------------------------------------------------------------------
+  // Frame marker
+  // ------------------------------------------------------------------------
+
+  // From each frame start, beats are taken and dropped until one carries
+  // the marker. That beat is beat 0, and the marker is ignored after it.
+  always_ff @(posedge clk) begin
+    if (core_rst || frame_start)
+      seeking <= 1'b1;
+    else if (beat & in_first)
+      seeking <= 1'b0;
+  end
+
+  assign take = beat & (~seeking | in_first);
 
   // ------------------------------------------------------------------------
   // Frame position of the next beat
@@ -89,7 +109,7 @@ module stripe_writer (
       row_index    <= '0;
       stripe_index <= '0;
       frame_taken  <= 1'b0;
-    end else if (beat) begin
+    end else if (take) begin
       if (beat_index == 3'd5) begin
         beat_index  <= '0;
         group_index <= group_index + 5'd1;
@@ -128,7 +148,7 @@ module stripe_writer (
 
       clock_gate u_gate (
         .clk     (clk),
-        .enable  (beat & (tail == 1'(slot)) & (beat_index == 3'(position))),
+        .enable  (take & (tail == 1'(slot)) & (beat_index == 3'(position))),
         .reset   (core_rst),
         .scan_en (scan_en),
         .gclk    (beat_clk)
@@ -148,7 +168,7 @@ module stripe_writer (
       head      <= 1'b0;
       tail      <= 1'b0;
     end else begin
-      if (beat && beat_index == 3'd5) begin
+      if (take && beat_index == 3'd5) begin
         slot_full[tail] <= 1'b1;
         tail            <= ~tail;
       end
@@ -177,9 +197,9 @@ module stripe_writer (
   logic       ready_next;
 
   assign full_after = 2'(slot_full[0]) + 2'(slot_full[1]) - 2'(wr_go);
-  assign pending    = 2'(beat) + 2'(sin_ready);
+  assign pending    = 2'(take) + 2'(sin_ready);
   assign room       = (full_after == 2'd0) | ((full_after == 2'd1) & (4'(beat_index) + 4'(pending) <= 4'd5));
-  assign frame_open = ~frame_taken & ~(beat_last & (beat | sin_ready)) & ~(beat_second_last & beat & sin_ready);
+  assign frame_open = ~frame_taken & ~(beat_last & (take | sin_ready)) & ~(beat_second_last & take & sin_ready);
   assign ready_next = in_frame & frame_open & room;
 
   always_ff @(posedge clk) begin

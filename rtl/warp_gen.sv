@@ -42,6 +42,8 @@ module warp_gen (
   output logic [7:0]   tr_col,
   output logic [7:0]   tr_fx,
   output logic [7:0]   tr_fy,
+  output logic         tr_far_x,
+  output logic         tr_far_y,
   output logic         ev_ring_clamp,
   output logic         ev_col_clamp
 );
@@ -765,6 +767,8 @@ module warp_gen (
     .tr_col         (tr_col),
     .tr_fx          (tr_fx),
     .tr_fy          (tr_fy),
+    .tr_far_x       (tr_far_x),
+    .tr_far_y       (tr_far_y),
     .ev_ring_clamp  (ev_ring_clamp),
     .ev_col_clamp   (ev_col_clamp)
   );

@@ -31,6 +31,8 @@ module warp_stepper (
   output logic [7:0]       tr_col,
   output logic [7:0]       tr_fx,
   output logic [7:0]       tr_fy,
+  output logic             tr_far_x,
+  output logic             tr_far_y,
   output logic             ev_ring_clamp,
   output logic             ev_col_clamp
 );
@@ -214,9 +216,12 @@ module warp_stepper (
   // ------------------------------------------------------------------------
 
   // Columns are compared in plane units, half the buffer column, since
-  // every candidate column has the parity of the position.
+  // every candidate column has the parity of the position. A high clamp
+  // gives the far flag with a zero fraction, which stands for a fraction
+  // of 256.
   logic [13:0] column_half;
   logic [7:0]  column_fx;
+  logic        column_far;
   logic        column_low;
   logic        column_high;
   logic        ring_high;
@@ -226,12 +231,15 @@ module warp_stepper (
     if (plane_left) begin
       column_half = {left_half[12], left_half};
       column_fx   = 8'd0;
+      column_far  = 1'b0;
     end else if (plane_right) begin
       column_half = {right_half[12], right_half};
-      column_fx   = 8'd255;
+      column_fx   = 8'd0;
+      column_far  = 1'b1;
     end else begin
       column_half = plane_half;
       column_fx   = plane_fx;
+      column_far  = 1'b0;
     end
   end
 
@@ -240,6 +248,7 @@ module warp_stepper (
 
   logic [4:0]  row_slot;
   logic [7:0]  row_fy;
+  logic        row_far;
   logic        row_high;
   logic        row_low;
 
@@ -247,16 +256,19 @@ module warp_stepper (
     if (plane_above) begin
       row_slot = {4'd0, active_py};
       row_fy   = 8'd0;
+      row_far  = 1'b0;
       row_high = top_high;
       row_low  = top_low;
     end else if (plane_below) begin
       row_slot = {image_vmax[3:0], active_py};
-      row_fy   = 8'd255;
+      row_fy   = 8'd0;
+      row_far  = 1'b1;
       row_high = bottom_high;
       row_low  = bottom_low;
     end else begin
       row_slot = plane_slot;
       row_fy   = plane_fy;
+      row_far  = 1'b0;
       row_high = plane_high;
       row_low  = plane_low;
     end
@@ -270,24 +282,30 @@ module warp_stepper (
 
   always_ff @(posedge step_clk) begin
     if (column_low) begin
-      tr_col <= {7'd0, plane_px};
-      tr_fx  <= 8'd0;
+      tr_col   <= {7'd0, plane_px};
+      tr_fx    <= 8'd0;
+      tr_far_x <= 1'b0;
     end else if (column_high) begin
-      tr_col <= {7'd126, plane_px};
-      tr_fx  <= 8'd255;
+      tr_col   <= {7'd126, plane_px};
+      tr_fx    <= 8'd0;
+      tr_far_x <= 1'b1;
     end else begin
-      tr_col <= {column_half[6:0], plane_px};
-      tr_fx  <= column_fx;
+      tr_col   <= {column_half[6:0], plane_px};
+      tr_fx    <= column_fx;
+      tr_far_x <= column_far;
     end
     if (ring_low) begin
-      tr_slot <= low_slot;
-      tr_fy   <= 8'd0;
+      tr_slot  <= low_slot;
+      tr_fy    <= 8'd0;
+      tr_far_y <= 1'b0;
     end else if (ring_high) begin
-      tr_slot <= high_slot;
-      tr_fy   <= 8'd255;
+      tr_slot  <= high_slot;
+      tr_fy    <= 8'd0;
+      tr_far_y <= 1'b1;
     end else begin
-      tr_slot <= row_slot;
-      tr_fy   <= row_fy;
+      tr_slot  <= row_slot;
+      tr_fy    <= row_fy;
+      tr_far_y <= row_far;
     end
     tr_ring   <= ring_high | ring_low;
     tr_column <= column_low | column_high;

@@ -195,13 +195,13 @@ class ClampTest(unittest.TestCase):
 
     def test_image_right(self):
         self.assertEqual(self.coordinate(200 * 1024, 4096, 193, 4),
-                         (4, 4, 221, 255, 0, model.IMAGE_RIGHT))
+                         (4, 4, 221, 256, 0, model.IMAGE_RIGHT))
 
     def test_image_top_and_bottom(self):
         self.assertEqual(self.coordinate(4096, -3000, 4, 1, rows=16),
                          (1, 1, 36, 0, 0, model.IMAGE_TOP))
         self.assertEqual(self.coordinate(4096, 20 * 1024, 4, 15, rows=16),
-                         (13, 13, 36, 0, 255, model.IMAGE_BOTTOM))
+                         (13, 13, 36, 0, 256, model.IMAGE_BOTTOM))
 
     def test_buffer_left(self):
         self.assertEqual(self.coordinate(150 * 1024 + 700, 4096, 190, 4,
@@ -210,19 +210,19 @@ class ClampTest(unittest.TestCase):
 
     def test_buffer_right(self):
         self.assertEqual(self.coordinate(240 * 1024, 4096, 193, 4, stripes=2),
-                         (4, 4, 253, 255, 0, model.BUFFER_RIGHT))
+                         (4, 4, 253, 256, 0, model.BUFFER_RIGHT))
 
     # The last stripe's far edge is held by the image clamp before the
     # buffer clamp is reached.
     def test_last_stripe_uses_image_clamp(self):
         result = self.coordinate(400 * 1024, 4096, 385, 4, stripe=1, stripes=2)
-        self.assertEqual(result[2:], (221, 255, 0, model.IMAGE_RIGHT))
+        self.assertEqual(result[2:], (221, 256, 0, model.IMAGE_RIGHT))
 
     def test_window_high(self):
         self.assertEqual(self.coordinate(4096, 20 * 1024, 4, 20, window=(5, 21)),
-                         (20, 18, 36, 0, 255, model.WINDOW_HIGH))
+                         (20, 18, 36, 0, 256, model.WINDOW_HIGH))
         self.assertEqual(self.coordinate(4096, 21 * 1024, 4, 21, window=(5, 22)),
-                         (21, 19, 36, 0, 255, model.WINDOW_HIGH))
+                         (21, 19, 36, 0, 256, model.WINDOW_HIGH))
 
     def test_window_low(self):
         self.assertEqual(self.coordinate(4096, 7 * 1024, 4, 7, window=(10, 30)),
@@ -282,6 +282,14 @@ class MergeTest(unittest.TestCase):
         self.assertEqual(model.bilinear(65535, 65535, 65535, 65535, 255, 255),
                          65535)
         self.assertEqual(model.bilinear(0, 65535, 0, 0, 255, 0), 65279)
+
+    # A fraction of 256 takes the far corner exactly
+    def test_far_fractions(self):
+        self.assertEqual(model.bilinear(100, 200, 300, 400, 256, 0), 200)
+        self.assertEqual(model.bilinear(100, 200, 300, 400, 0, 256), 300)
+        self.assertEqual(model.bilinear(100, 200, 300, 400, 256, 256), 400)
+        self.assertEqual(model.bilinear(0, 65535, 0, 0, 256, 0), 65535)
+        self.assertEqual(model.bilinear(0, 0, 65535, 65535, 77, 256), 65535)
 
     def test_smoother(self):
         self.assertEqual(model.smooth([255] * 5, 2), 255)
@@ -374,6 +382,35 @@ class RegisterTest(unittest.TestCase):
         third = engine.start_frame()
         self.assertEqual((third.config.gains[0], third.parity), (0x1234, 0))
 
+    def test_staged_write_refused_while_commit_pending(self):
+        engine = model.HdrModel()
+        self.assertFalse(engine.apb_write(model.GAIN1, 0x0900))
+        self.assertFalse(engine.apb_write(model.CTRL, 0x3))
+        self.assertTrue(engine.apb_write(model.GAIN1, 0x0A00))
+        self.assertTrue(engine.apb_write(model.GEOMETRY, (8 << 16) | 1))
+        self.assertEqual(engine.apb_read(model.GAIN1), (0x0900, False))
+        self.assertFalse(engine.apb_write(model.DEBUG, 1))
+
+        # A second commit request while pending changes nothing
+        self.assertFalse(engine.apb_write(model.CTRL, 0x3))
+        engine.staged[model.GEOMETRY] = (8 << 16) | 1
+        frame = engine.start_frame()
+        self.assertEqual(frame.config.gains[1], 0x0900)
+        self.assertFalse(engine.apb_write(model.GAIN1, 0x0A00))
+        self.assertEqual(engine.apb_read(model.GAIN1), (0x0A00, False))
+
+    def test_hold(self):
+        engine = model.HdrModel()
+        engine.apb_write(model.GEOMETRY, (8 << 16) | 1)
+        self.assertFalse(engine.apb_write(model.CTRL, 0x7))
+        self.assertEqual(engine.apb_read(model.CTRL), (0x7, False))
+        with self.assertRaises(model.ModelError):
+            engine.start_frame()
+        engine.apb_write(model.CTRL, 0x1)
+        self.assertEqual(engine.apb_read(model.CTRL), (0x3, False))
+        engine.start_frame()
+        self.assertEqual(engine.apb_read(model.CTRL), (0x1, False))
+
     def test_status_is_write_one_to_clear(self):
         engine = model.HdrModel()
         engine.status = model.FRAME_DONE | model.COL_CLAMP
@@ -414,6 +451,76 @@ class FrameTest(unittest.TestCase):
             for x in range(190):
                 normalized = [(images[e][y][x] * gains[e]) >> 8 for e in range(3)]
                 self.assertEqual(pixels[192 * y + x], sum(normalized) // 3, (y, x))
+
+    # Only one exposure has weight, with unit gain, so the output is that
+    # exposure's sample. An identity pose must return every pixel of the
+    # image, the last rows and columns and both stripes included.
+    def test_identity_returns_every_pixel(self):
+        rows = 8
+        stripes = 2
+        width = 192 * stripes
+        rng = random.Random(11)
+        images = [[[rng.getrandbits(16) for _ in range(width)]
+                   for _ in range(rows)] for _ in range(3)]
+        beats = model.pack_beats(images, stripes, rows, lambda: rng.getrandbits(16))
+        records = [(1 << 79) | (slot << 72) for slot in range(3, 8)]
+        for e in range(3):
+            writes = [(model.GEOMETRY, (rows << 16) | stripes),
+                      (model.CENTER, (3 << 16) | 100),
+                      (model.TRACK_ORIGIN, (3 << 16) | 0x4000),
+                      (model.LINE_STEP, 4000),
+                      (model.GAIN0 + 4 * e, 0x0100)]
+            writes += [(model.WT0 + model.WT_STRIDE * e + 4 * k, 200)
+                       for k in range(model.WT_ENTRIES)]
+            results, status = model.run_case([model.Frame(writes, records, beats)])
+            self.assertEqual(status, 0)
+            pixels = results[0].pixels
+            self.assertEqual(len(pixels), width * rows)
+            for stripe in range(stripes):
+                for y in range(rows):
+                    start = 192 * (stripe * rows + y)
+                    self.assertEqual(pixels[start:start + 192],
+                                     images[e][y][192 * stripe:192 * stripe + 192],
+                                     (e, stripe, y))
+            events = results[0].events
+            self.assertGreater(events[model.EVENT_NAMES.index("image_right")], 0)
+            self.assertGreater(events[model.EVENT_NAMES.index("image_bottom")], 0)
+
+    # Stripe 0 of two, with every source column 100 pixels to the right,
+    # reaches past buffer column 255 from output column 122 on. Those
+    # positions must read the buffer's last same-color column, not wrap to
+    # its left side.
+    def test_column_beyond_buffer_is_clamped(self):
+        rows = 8
+        words = dict((addr, reset) for addr, (_, reset)
+                     in model.STAGED_REGISTERS.items())
+        words[model.GEOMETRY] = (rows << 16) | 2
+        config = model.Config(words)
+        result = model.FrameResult(0, 0, config)
+        buffer = [[1000 * row + column for column in range(model.BUFFER_COLUMNS)]
+                  for row in range(rows)]
+        y = 2
+        ku = [1024 * (32 * n - 2 + 100) for n in range(8)]
+        kv = [1024 * y] * 8
+        lane = (ku, kv) + model.row_range(kv, rows)
+        engine = model.HdrModel()
+        samples = engine.lane_row(result, buffer, lane, 0, 0, y, 0, rows - 1)
+
+        clamped = 0
+        for j, sample in enumerate(samples):
+            x = j - 2
+            column = x + 100 + model.MARGIN
+            if column > 252 + (x & 1):
+                self.assertEqual(sample, buffer[y][254 + (x & 1)], j)
+                clamped += 1
+            else:
+                self.assertEqual(sample, buffer[y][column], j)
+        self.assertEqual(clamped, 196 - 124)
+        self.assertEqual(result.event_count("buffer_right"), clamped)
+        self.assertTrue(result.col_clamp)
+        engine.frame = result
+        engine.end_frame()
+        self.assertEqual(engine.status & model.COL_CLAMP, model.COL_CLAMP)
 
     def test_unwritten_track_entry(self):
         records = [(1 << 79) | (slot << 72) for slot in range(3, 6)]

@@ -28,6 +28,7 @@ lint:
 
 define BINARY
 $(BUILD)/vl_$(1)/apb_regs_tb: $(RTL) $(MODELS) $(BENCH)
+	@mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) -GWT_ENTRIES=$(1) -Mdir $(BUILD)/vl_$(1) -o apb_regs_tb \
 	  $(MODELS) $(RTL) $(BENCH) > $(BUILD)/vl_$(1).log
 endef

@@ -127,6 +127,7 @@ module apb_regs_tb;
   logic             ev_col_clamp  = 1'b0;
 
   logic             ctrl_enable;
+  logic             ctrl_hold;
   logic [4:0]       cfg_stripes;
   logic [11:0]      cfg_rows;
   logic [11:0]      cfg_cx;
@@ -170,6 +171,7 @@ module apb_regs_tb;
     .ev_ring_clamp    (ev_ring_clamp),
     .ev_col_clamp     (ev_col_clamp),
     .ctrl_enable      (ctrl_enable),
+    .ctrl_hold        (ctrl_hold),
     .cfg_stripes      (cfg_stripes),
     .cfg_rows         (cfg_rows),
     .cfg_cx           (cfg_cx),
@@ -259,6 +261,7 @@ module apb_regs_tb;
   logic [31:0] staged_model [0:11];
   logic [31:0] active_model [0:11];
   logic        enable_model;
+  logic        hold_model;
   logic        commit_model;
   logic [3:1]  irq_enable_model;
   logic [1:0]  debug_model;
@@ -300,6 +303,7 @@ module apb_regs_tb;
       active_model[word] = staged_reset[word];
     end
     enable_model     = 1'b0;
+    hold_model       = 1'b0;
     commit_model     = 1'b0;
     irq_enable_model = '0;
     debug_model      = 2'd3;
@@ -334,6 +338,13 @@ module apb_regs_tb;
     return 1'b1;
   endfunction
 
+  // A staged write is refused while a commit is pending
+  function automatic bit model_write_error(input logic [11:0] addr);
+    logic [11:0] word;
+    word = {addr[11:2], 2'b00};
+    return model_error(word) || (is_staged(word) && commit_model);
+  endfunction
+
   function automatic logic [31:0] model_read(input logic [11:0] addr);
     logic [11:0] word;
     word = {addr[11:2], 2'b00};
@@ -349,7 +360,7 @@ module apb_regs_tb;
     case (word)
       ID:          return ID_VALUE;
       BRIDGE:      return {31'd0, core_reset_p};
-      CTRL:        return {30'd0, commit_model, enable_model};
+      CTRL:        return {29'd0, hold_model, commit_model, enable_model};
       STATUS:      return {28'd0, status_model, busy};
       IRQ_ENABLE:  return {28'd0, irq_enable_model, 1'b0};
       FRAME_COUNT: return {16'd0, count_model};
@@ -361,7 +372,7 @@ module apb_regs_tb;
   task automatic model_write(input logic [11:0] addr, input logic [31:0] data);
     logic [11:0] word;
     word = {addr[11:2], 2'b00};
-    if (model_error(word)) begin
+    if (model_write_error(word)) begin
       return;
     end
     if (is_staged(word)) begin
@@ -372,6 +383,7 @@ module apb_regs_tb;
       case (word)
         CTRL: begin
           enable_model = data[0];
+          hold_model   = data[2];
           if (data[1]) begin
             commit_model = 1'b1;
           end
@@ -414,9 +426,9 @@ module apb_regs_tb;
                        seen[word], active_model[word]));
       end
     end
-    if (ctrl_enable !== enable_model || cfg_dbg_sel !== debug_model) begin
-      fail($sformatf("%s: ctrl_enable %b cfg_dbg_sel %0d, expected %b %0d", where, ctrl_enable,
-                     cfg_dbg_sel, enable_model, debug_model));
+    if (ctrl_enable !== enable_model || ctrl_hold !== hold_model || cfg_dbg_sel !== debug_model) begin
+      fail($sformatf("%s: ctrl_enable %b ctrl_hold %b cfg_dbg_sel %0d, expected %b %b %0d", where,
+                     ctrl_enable, ctrl_hold, cfg_dbg_sel, enable_model, hold_model, debug_model));
     end
   endtask
 
@@ -495,7 +507,7 @@ module apb_regs_tb;
     int          idle;
     idle = int'(random_word() % 4);
     repeat (1 + idle) @(posedge pclk);
-    expected_error = model_error(addr);
+    expected_error = write ? model_write_error(addr) : model_error(addr);
     expected       = (write | expected_error) ? 32'd0 : model_read(addr);
     apb_transfer(write, addr, wdata, random_word() % 8 == 0, rdata, slverr, completed);
     if (!completed) begin
@@ -599,8 +611,8 @@ module apb_regs_tb;
   end
 
   always @(negedge clk) begin
-    if (core_rst_at_edge === 1'b1 && (tbl_req !== 1'b0 || ctrl_enable !== 1'b0)) begin
-      fail("tbl_req or ctrl_enable not 0 during the core reset");
+    if (core_rst_at_edge === 1'b1 && (tbl_req !== 1'b0 || ctrl_enable !== 1'b0 || ctrl_hold !== 1'b0)) begin
+      fail("tbl_req, ctrl_enable or ctrl_hold not 0 during the core reset");
     end
     core_rst_at_edge = core_rst;
     gate_enable = dut.config_write === 1'b1 || dut.commit_apply === 1'b1;
@@ -692,11 +704,18 @@ module apb_regs_tb;
     apb_write(DEBUG | 12'h003, 32'h2);
     apb_read(DEBUG | 12'h001);
 
-    // ENABLE and SEL act at once
+    // ENABLE, HOLD and SEL act at once
     apb_write(CTRL, 32'h1);
     apb_write(DEBUG, 32'h1);
     repeat (3) @(posedge pclk);
     check_active("enable and debug");
+    apb_write(CTRL, 32'h5);
+    apb_read(CTRL);
+    repeat (3) @(posedge pclk);
+    check_active("hold");
+    apb_write(CTRL, 32'h4);
+    apb_read(CTRL);
+    check_active("hold without enable");
     apb_write(CTRL, 32'h0);
     apb_write(DEBUG, 32'h3);
     read_all_registers();
@@ -713,9 +732,17 @@ module apb_regs_tb;
     pulse_frame_start();
     check_active("frame start without commit");
 
-    // Commit, pending until the frame start
+    // Commit, pending until the frame start. Staged writes are refused
+    // meanwhile and leave the staged value as it was.
     apb_write(CTRL, 32'h3);
     apb_read(CTRL);
+    for (logic [11:0] addr = GEOMETRY; addr <= GAIN2; addr = addr + 12'd4) begin
+      apb_write(addr, random_word());
+      apb_read(addr);
+    end
+    apb_write(CTRL, 32'h7);
+    apb_read(CTRL);
+    apb_write(CTRL, 32'h1);
     repeat (10) @(posedge clk);
     check_active("commit pending");
     pulse_frame_start();
@@ -771,7 +798,8 @@ module apb_regs_tb;
     pulse_frame_start();
     check_active("commit applied one frame later");
 
-    // Staged write meets the applying frame start: the old value is applied
+    // Staged write meets the applying frame start: the commit is still
+    // pending at that edge, so the write is refused
     apb_write(CTRL, 32'h2);
     value = random_word();
     @(posedge pclk);
@@ -786,9 +814,16 @@ module apb_regs_tb;
         frame_start = 1'b0;
       end
     join
-    model_frame_start();
+    if (!completed || slverr !== 1'b1) begin
+      fail($sformatf("staged write at the applying edge: completed %b pslverr %b, expected 1 1",
+                     completed, slverr));
+    end
     model_write(GAIN0, value);
+    model_frame_start();
     check_active("staged write at the applying edge");
+    apb_read(GAIN0);
+    apb_write(GAIN0, value);
+    apb_read(GAIN0);
     read_all_registers();
   endtask
 

@@ -5,7 +5,7 @@
 
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/buffer/sim
+out=${BUILD_DIR:-$root/build/buffer}/sim
 mkdir -p "$out"
 cd "$root"
 
@@ -32,14 +32,17 @@ run() {
 # Directed interpolation cases
 run bilinear "$out/tb_bilinear.vvp" +seed=5
 
-# Full rate, mixed geometry, every alignment and write phase
-run base "$out/tb_buffer.vvp" +seed=1 +frames=3
+# Full rate, mixed geometry, every alignment and write phase, with beats
+# ahead of each frame marker and stray markers inside frames
+run base "$out/tb_buffer.vvp" +seed=1 +frames=3 +junk=5 +stray=1
 
-# Slow input and output, late and spread ranges, window clamps, credit stops
+# Slow input and output, late and spread ranges, window clamps, credit
+# stops, and a hold after every frame
 run stress "$out/tb_buffer.vvp" +seed=2 +frames=3 +in=70 +out=35 +retire=40 \
-    +range_delay=60 +late=3 +spread=25 +need_clamp=1 +need_credit=1
+    +range_delay=60 +late=3 +spread=25 +need_clamp=1 +need_credit=1 +hold=1 +junk=40
 
-# Core reset in mid-traffic, then a pause between frames with ENABLE low
+# Core reset in mid-traffic, with the source carrying on to its next
+# frame marker, then a pause between frames with ENABLE low
 run reset "$out/tb_buffer.vvp" +seed=3 +frames=3 +in=85 +out=70 \
     +reset_at=15000 +pause=0
 

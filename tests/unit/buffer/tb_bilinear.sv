@@ -16,6 +16,8 @@ module tb_bilinear;
   logic                  busy;
   logic                  win_valid;
   logic                  win_flip;
+  logic                  win_top_row;
+  logic                  win_far_y;
   logic [1:0][1:0][15:0] win_sample;
   logic [7:0]            win_fx;
   logic [7:0]            win_fy;
@@ -31,6 +33,7 @@ module tb_bilinear;
     .busy           (busy),
     .win_valid      (win_valid),
     .win_flip       (win_flip),
+    .win_top_row    (win_top_row),
     .win_sample     (win_sample),
     .win_fx         (win_fx),
     .win_fy         (win_fy),
@@ -54,7 +57,8 @@ module tb_bilinear;
     return prng;
   endfunction
 
-  function automatic logic [15:0] interpolate(logic [15:0] a, logic [15:0] b, logic [15:0] c, logic [15:0] d, logic [7:0] fx, logic [7:0] fy);
+  // Fractions 0 to 256
+  function automatic logic [15:0] interpolate(logic [15:0] a, logic [15:0] b, logic [15:0] c, logic [15:0] d, int fx, int fy);
     longint top;
     longint bot;
     longint sum;
@@ -111,7 +115,7 @@ module tb_bilinear;
         b = win_flip ? win_sample[1][1] : win_sample[0][1];
         c = win_flip ? win_sample[0][0] : win_sample[1][0];
         d = win_flip ? win_sample[0][1] : win_sample[1][1];
-        expect_value[sent] = interpolate(a, b, c, d, win_fx, win_fy);
+        expect_value[sent] = interpolate(a, b, c, d, int'(win_fx), win_far_y ? 256 : int'(win_fy));
         expect_edge[sent] = now - 1;
         sent++;
       end
@@ -157,6 +161,8 @@ module tb_bilinear;
     busy = 0;
     win_valid = 0;
     win_flip = 0;
+    win_far_y = 0;
+    win_top_row = 0;
     win_sample = '0;
     win_fx = '0;
     win_fy = '0;
@@ -170,6 +176,13 @@ module tb_bilinear;
       win_flip = next_random() % 2;
       win_fx = pick_fraction(next_random());
       win_fy = pick_fraction(next_random());
+
+      // A far row comes from the strip buffer as a swapped top row and a
+      // zero fraction, and must give the result of a fraction of 256
+      win_far_y = (next_random() % 6) == 0;
+      win_top_row = win_flip ^ win_far_y;
+      if (win_far_y)
+        win_fy = 8'd0;
       win_sample[0][0] = pick_sample(next_random());
       win_sample[0][1] = pick_sample(next_random());
       win_sample[1][0] = pick_sample(next_random());

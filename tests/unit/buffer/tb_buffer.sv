@@ -37,6 +37,9 @@ module tb_buffer;
   int          band_start;
   int          offset_lo;
   int          offset_hi;
+  int          junk;
+  int          stray_pct;
+  int          hold_option;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))            seed = 1;
@@ -59,6 +62,9 @@ module tb_buffer;
     if (!$value$plusargs("band_start=%d", band_start)) band_start = 8;
     if (!$value$plusargs("offset_lo=%d", offset_lo))  offset_lo = -8;
     if (!$value$plusargs("offset_hi=%d", offset_hi))  offset_hi = 24;
+    if (!$value$plusargs("junk=%d", junk))            junk = 0;
+    if (!$value$plusargs("stray=%d", stray_pct))      stray_pct = 0;
+    if (!$value$plusargs("hold=%d", hold_option))     hold_option = 0;
   end
 
   // ------------------------------------------------------------------------
@@ -101,8 +107,9 @@ module tb_buffer;
     return hash[15:0];
   endfunction
 
-  // Bilinear interpolation as written in the specification, section 4.6
-  function automatic logic [15:0] interpolate(logic [15:0] a, logic [15:0] b, logic [15:0] c, logic [15:0] d, logic [7:0] fx, logic [7:0] fy);
+  // Bilinear interpolation as written in the specification, section 4.6,
+  // with fractions 0 to 256
+  function automatic logic [15:0] interpolate(logic [15:0] a, logic [15:0] b, logic [15:0] c, logic [15:0] d, int fx, int fy);
     longint top;
     longint bot;
     longint sum;
@@ -130,10 +137,12 @@ module tb_buffer;
   logic                         core_rst;
   logic                         scan_en;
   logic                         ctrl_enable;
+  logic                         ctrl_hold;
   logic [4:0]                   cfg_stripes;
   logic [11:0]                  cfg_rows;
   logic                         sin_valid;
   logic                         sin_ready;
+  logic                         sin_first;
   logic [63:0]                  sin_data;
   logic                         frame_start;
   logic                         frame_parity;
@@ -158,8 +167,11 @@ module tb_buffer;
   logic [LANES-1:0][7:0]        tr_col;
   logic [LANES-1:0][7:0]        tr_fx;
   logic [LANES-1:0][7:0]        tr_fy;
+  logic [LANES-1:0]             tr_far_x;
+  logic [LANES-1:0]             tr_far_y;
   logic [LANES-1:0]             lane_win_valid;
   logic [LANES-1:0]             lane_win_flip;
+  logic [LANES-1:0]             lane_win_top_row;
   logic [LANES-1:0][1:0][1:0][15:0] lane_win_sample;
   logic [LANES-1:0][7:0]        lane_win_fx;
   logic [LANES-1:0][7:0]        lane_win_fy;
@@ -181,6 +193,8 @@ module tb_buffer;
   logic [7:0]   lane_tr_col [LANES];
   logic [7:0]   lane_tr_fx [LANES];
   logic [7:0]   lane_tr_fy [LANES];
+  logic         lane_tr_far_x [LANES];
+  logic         lane_tr_far_y [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_view
     assign group_word[lane]      = grp_data[lane];
@@ -195,6 +209,8 @@ module tb_buffer;
     assign tr_col[lane]          = lane_tr_col[lane];
     assign tr_fx[lane]           = lane_tr_fx[lane];
     assign tr_fy[lane]           = lane_tr_fy[lane];
+    assign tr_far_x[lane]        = lane_tr_far_x[lane];
+    assign tr_far_y[lane]        = lane_tr_far_y[lane];
   end
 
   stripe_writer u_writer (
@@ -203,6 +219,7 @@ module tb_buffer;
     .scan_en     (scan_en),
     .sin_valid   (sin_valid),
     .sin_ready   (sin_ready),
+    .sin_first   (sin_first),
     .sin_data    (sin_data),
     .frame_start (frame_start),
     .in_frame    (in_frame),
@@ -217,6 +234,7 @@ module tb_buffer;
     .clk           (clk),
     .core_rst      (core_rst),
     .ctrl_enable   (ctrl_enable),
+    .ctrl_hold     (ctrl_hold),
     .cfg_stripes   (cfg_stripes),
     .cfg_rows      (cfg_rows),
     .frame_start   (frame_start),
@@ -250,12 +268,15 @@ module tb_buffer;
       .tr_col     (tr_col[lane]),
       .tr_fx      (tr_fx[lane]),
       .tr_fy      (tr_fy[lane]),
+      .tr_far_x   (tr_far_x[lane]),
+      .tr_far_y   (tr_far_y[lane]),
       .wr_go      (wr_go),
       .wr_slot    (wr_slot),
       .wr_word    (wr_word),
       .wr_data    (grp_data[lane]),
       .win_valid  (lane_win_valid[lane]),
       .win_flip   (lane_win_flip[lane]),
+      .win_top_row (lane_win_top_row[lane]),
       .win_sample (lane_win_sample[lane]),
       .win_fx     (lane_win_fx[lane]),
       .win_fy     (lane_win_fy[lane])
@@ -268,6 +289,7 @@ module tb_buffer;
       .busy           (busy),
       .win_valid      (lane_win_valid[lane]),
       .win_flip       (lane_win_flip[lane]),
+      .win_top_row    (lane_win_top_row[lane]),
       .win_sample     (lane_win_sample[lane]),
       .win_fx         (lane_win_fx[lane]),
       .win_fy         (lane_win_fy[lane]),
@@ -288,6 +310,8 @@ module tb_buffer;
   int reset_edges;
   int reset_done;
   bit prev_enable;
+  bit prev_hold;
+  int hold_until;
   logic sin_ready_taken;
 
   // Frames as seen at the ports
@@ -310,6 +334,10 @@ module tb_buffer;
   int          in_half;
   bit          in_more;
   int          beats_taken;
+  int          junk_left;
+  bit          in_junk;
+  int          junk_taken;
+  int          stray_sent;
 
   // Warp generator stub
   int          stub_stripe;
@@ -335,6 +363,8 @@ module tb_buffer;
   int          pos_col [LANES][POSITIONS];
   int          pos_fx [LANES][POSITIONS];
   int          pos_fy [LANES][POSITIONS];
+  bit          pos_far_x [LANES][POSITIONS];
+  bit          pos_far_y [LANES][POSITIONS];
   int          pos_index;
 
   // Write side and buffer shadow
@@ -369,6 +399,8 @@ module tb_buffer;
   int          recent_adv [8];
   int          last_write_edge;
   int          clamp_high_hits;
+  int          far_hits [2][2];
+  int          hold_hits;
   int          clamp_low_hits;
   int          credit_stall_hits;
   int          samples_checked;
@@ -391,7 +423,22 @@ module tb_buffer;
   // Model reset, at start and at each core reset
   // ------------------------------------------------------------------------
 
+  function automatic int frame_beats(int frame_id);
+    return 192 * frame_rows(frame_id) * frame_stripes(frame_id);
+  endfunction
+
+  function automatic int beats_into_frame();
+    return (((in_stripe * frame_rows(in_frame_index) + in_row) * 32 + in_group) * 3 + in_lane) * 2 + in_half;
+  endfunction
+
+  // The source is not reset with the core. The rest of an interrupted
+  // frame reaches the block as beats without the marker, which it drops.
   task automatic clear_models();
+    int done;
+    done = beats_into_frame();
+    junk_left = (in_more && done != 0) ? frame_beats(in_frame_index) - done : 0;
+    junk_left += junk;
+    in_junk = 0;
     epoch++;
     frames_started = 0;
     frames_done = 0;
@@ -491,6 +538,14 @@ module tb_buffer;
         pos_fx[lane][position] = (fraction == 0) ? 0 : (fraction == 1) ? 255 : random_below(256);
         fraction = random_below(10);
         pos_fy[lane][position] = (fraction == 0) ? 0 : (fraction == 1) ? 255 : random_below(256);
+
+        // A far flag comes with a zero fraction, as the warp generator sends it
+        pos_far_x[lane][position] = chance(12);
+        pos_far_y[lane][position] = chance(12);
+        if (pos_far_x[lane][position])
+          pos_fx[lane][position] = 0;
+        if (pos_far_y[lane][position])
+          pos_fy[lane][position] = 0;
       end
     end
   endtask
@@ -533,6 +588,8 @@ module tb_buffer;
       if (frame_start) begin
         if (!prev_enable)
           fail("frame start without ctrl_enable");
+        if (prev_hold)
+          fail("frame start while ctrl_hold is high");
         if (tb_busy && !ev_frame_done)
           fail("frame start while a frame runs");
         if (frame_parity !== frames_started[0])
@@ -571,7 +628,12 @@ module tb_buffer;
         fail("in_frame differs from the frame state");
 
       // Input beats
-      if (sin_valid && sin_ready) begin
+      if (sin_valid && sin_ready && in_junk) begin
+        if (!tb_busy)
+          fail("beat without the marker taken outside a frame");
+        junk_left--;
+        junk_taken++;
+      end else if (sin_valid && sin_ready) begin
         if (!tb_busy || in_frame_index != dut_frame)
           fail($sformatf("beat of frame %0d taken in frame %0d", in_frame_index, dut_frame));
         beats_taken++;
@@ -595,6 +657,7 @@ module tb_buffer;
         if (in_stripe == frame_stripes(in_frame_index)) begin
           in_stripe = 0;
           in_frame_index++;
+          junk_left = junk;
           if (in_frame_index == frames)
             in_more = 0;
         end
@@ -744,7 +807,10 @@ module tb_buffer;
           corner[2] = shadow[lane][below][col];
           corner[3] = shadow[lane][below][col + 2];
           expect_edge[lane][expect_tail[lane] % QUEUE] = now;
-          expect_value[lane][expect_tail[lane] % QUEUE] = interpolate(corner[0], corner[1], corner[2], corner[3], 8'(pos_fx[lane][pos_index]), 8'(pos_fy[lane][pos_index]));
+          expect_value[lane][expect_tail[lane] % QUEUE] = interpolate(corner[0], corner[1], corner[2], corner[3],
+                                                                      pos_far_x[lane][pos_index] ? 256 : pos_fx[lane][pos_index],
+                                                                      pos_far_y[lane][pos_index] ? 256 : pos_fy[lane][pos_index]);
+          far_hits[pos_far_x[lane][pos_index]][pos_far_y[lane][pos_index]]++;
           expect_tail[lane]++;
           align_hits[col % 8][(col / 8) % 2][(slot / 2) % 2]++;
           if (slot >= 30)
@@ -757,6 +823,8 @@ module tb_buffer;
         row_issued++;
         inflight++;
         frame_positions_issued++;
+        if (hold_option != 0 && frame_positions_issued == POSITIONS * frame_rows(dut_frame) * frame_stripes(dut_frame))
+          hold_until = now + 300 + random_below(400);
         if (row_issued == POSITIONS) begin
           row_open = 0;
           read_row++;
@@ -835,6 +903,7 @@ module tb_buffer;
     end
 
     prev_enable = ctrl_enable;
+    prev_hold = ctrl_hold;
   end
 
   // ------------------------------------------------------------------------
@@ -852,6 +921,7 @@ module tb_buffer;
 
     if (core_rst) begin
       ctrl_enable = 0;
+      ctrl_hold = 0;
       sin_valid = 0;
       for (int lane = 0; lane < LANES; lane++)
         lane_range_valid[lane] = 0;
@@ -870,11 +940,29 @@ module tb_buffer;
       else
         ctrl_enable = 1;
 
-      // Input beats, held until taken
+      // Hold from each frame's last read issue, which must keep the next
+      // frame back
+      ctrl_hold = hold_until >= 0 && now < hold_until;
+      if (ctrl_hold && ctrl_enable && !busy)
+        hold_hits++;
+
+      // Input beats, held until taken. A marker on a later beat of a frame
+      // must be ignored.
       if (!sin_valid || sin_ready_taken) begin
-        sin_valid = in_more && chance(in_pct);
-        for (int sample = 0; sample < 4; sample++)
-          sin_data[16 * sample +: 16] = pixel(epoch, in_frame_index, in_stripe, in_row, 8 * in_group + 4 * in_half + sample, in_lane);
+        in_junk = junk_left > 0;
+        sin_valid = (in_more || in_junk) && chance(in_pct);
+        if (in_junk) begin
+          sin_first = 0;
+          sin_data = {next_random(), next_random()};
+        end else begin
+          sin_first = beats_into_frame() == 0;
+          if (!sin_first && chance(stray_pct)) begin
+            sin_first = 1;
+            stray_sent++;
+          end
+          for (int sample = 0; sample < 4; sample++)
+            sin_data[16 * sample +: 16] = pixel(epoch, in_frame_index, in_stripe, in_row, 8 * in_group + 4 * in_half + sample, in_lane);
+        end
       end
 
       // Ranges
@@ -895,6 +983,8 @@ module tb_buffer;
           lane_tr_col[lane] = 8'(pos_col[lane][pos_index]);
           lane_tr_fx[lane] = 8'(pos_fx[lane][pos_index]);
           lane_tr_fy[lane] = 8'(pos_fy[lane][pos_index]);
+          lane_tr_far_x[lane] = pos_far_x[lane][pos_index];
+          lane_tr_far_y[lane] = pos_far_y[lane][pos_index];
         end
       end
 
@@ -942,10 +1032,20 @@ module tb_buffer;
     max_latency = 0;
     for (int back = 0; back < 8; back++)
       recent_adv[back] = -100;
+    in_more = 1;
+    in_stripe = 0;
+    in_row = 0;
+    in_group = 0;
+    in_lane = 0;
+    in_half = 0;
+    in_frame_index = 0;
     clear_models();
     core_rst = 1;
     ctrl_enable = 0;
+    ctrl_hold = 0;
+    hold_until = -1;
     sin_valid = 0;
+    sin_first = 0;
     sin_data = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       lane_range_valid[lane] = 0;
@@ -955,6 +1055,8 @@ module tb_buffer;
       lane_tr_col[lane] = '0;
       lane_tr_fx[lane] = '0;
       lane_tr_fy[lane] = '0;
+      lane_tr_far_x[lane] = 0;
+      lane_tr_far_y[lane] = 0;
     end
     pos_retire = 0;
     fifo_count = '0;
@@ -997,9 +1099,20 @@ module tb_buffer;
       fail("window clamps not reached");
     if (need_credit != 0 && credit_stall_hits == 0)
       fail("output credit never ran out");
+    for (int far_x = 0; far_x < 2; far_x++)
+      for (int far_y = 0; far_y < 2; far_y++)
+        if (far_hits[far_x][far_y] == 0)
+          fail($sformatf("far flags x %0d y %0d never read", far_x, far_y));
+    if (junk != 0 && junk_taken == 0)
+      fail("no beat without the marker was dropped");
+    if (stray_pct != 0 && stray_sent == 0)
+      fail("no stray marker was sent");
+    if (hold_option != 0 && hold_hits == 0)
+      fail("hold never kept a frame back");
 
     $display("samples %0d, max latency %0d, frames %0d, clamps high %0d low %0d, credit stalls %0d",
              samples_checked, max_latency, frames_done, clamp_high_hits, clamp_low_hits, credit_stall_hits);
+    $display("dropped beats %0d, stray markers %0d, hold cycles %0d", junk_taken, stray_sent, hold_hits);
     $display("write phases %0d %0d %0d %0d %0d %0d", phase_hits[1], phase_hits[2], phase_hits[3], phase_hits[4], phase_hits[5], phase_hits[6]);
     if (band_last_edge > 0) begin
       real per_pixel;

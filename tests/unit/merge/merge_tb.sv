@@ -32,6 +32,7 @@ module merge_tb;
   logic [2:0][15:0] smp;
   logic             mout_valid;
   logic             mout_ready;
+  logic             mout_first;
   logic [23:0]      mout_data;
   logic             pos_retire;
   logic [6:0]       fifo_count;
@@ -55,6 +56,7 @@ module merge_tb;
     .smp         (smp),
     .mout_valid  (mout_valid),
     .mout_ready  (mout_ready),
+    .mout_first  (mout_first),
     .mout_data   (mout_data),
     .pos_retire  (pos_retire),
     .fifo_count  (fifo_count),
@@ -106,6 +108,19 @@ module merge_tb;
     end
     partial = partial > GUARD ? partial - GUARD : 0;
     return (positions / POSITIONS) * (POSITIONS - 2 * GUARD) + partial;
+  endfunction
+
+  // The first pixel of every frame carries the frame marker
+  function automatic bit first_of_frame(input int pixel);
+    int start;
+    start = 0;
+    for (int frame = 0; frame < frames; frame++) begin
+      if (pixel == start) begin
+        return 1'b1;
+      end
+      start = start + frame_rows[frame] * (POSITIONS - 2 * GUARD);
+    end
+    return 1'b0;
   endfunction
 
   task automatic fail(input string message);
@@ -178,7 +193,9 @@ module merge_tb;
   // ==========================================================================
 
   logic        held_valid;
+  logic        held_first;
   logic [23:0] held_data;
+  int          firsts_seen;
   int          ready_run;
   int          fifo_peak;
   int          acks_seen;
@@ -203,9 +220,12 @@ module merge_tb;
       popped_total    <= 0;
       held_valid      <= 1'b0;
     end else begin
-      if ((^{mout_valid, pos_retire, fifo_count, tbl_ack}) === 1'bx) begin
-        fail($sformatf("control output unknown: valid %b retire %b count %b ack %b",
-                       mout_valid, pos_retire, fifo_count, tbl_ack));
+      if ((^{mout_valid, mout_first, pos_retire, fifo_count, tbl_ack}) === 1'bx) begin
+        fail($sformatf("control output unknown: valid %b first %b retire %b count %b ack %b",
+                       mout_valid, mout_first, pos_retire, fifo_count, tbl_ack));
+      end
+      if (!mout_valid && mout_first) begin
+        fail("mout_first high without mout_valid");
       end
 
       // Retirement order: a position retires only after its pixel is in the FIFO
@@ -229,10 +249,11 @@ module merge_tb;
       delivered_total <= delivered_total + int'(smp_valid);
 
       // Output hold and data
-      if (held_valid && (!mout_valid || mout_data !== held_data)) begin
-        fail("mout_valid or mout_data changed while mout_ready was low");
+      if (held_valid && (!mout_valid || mout_data !== held_data || mout_first !== held_first)) begin
+        fail("mout_valid, mout_first or mout_data changed while mout_ready was low");
       end
       held_valid <= mout_valid && !ready;
+      held_first <= mout_first;
       held_data  <= mout_data;
       if (mout_valid && ready) begin
         if (popped_total >= total_pixels) begin
@@ -240,6 +261,12 @@ module merge_tb;
         end else if (mout_data !== expected[popped_total]) begin
           fail($sformatf("pixel %0d is %06x, expected %06x", popped_total, mout_data,
                          expected[popped_total]));
+        end
+        if (mout_first !== first_of_frame(popped_total)) begin
+          fail($sformatf("pixel %0d has mout_first %b", popped_total, mout_first));
+        end
+        if (mout_first === 1'b1) begin
+          firsts_seen <= firsts_seen + 1;
         end
         popped_total <= popped_total + 1;
       end
@@ -372,7 +399,7 @@ module merge_tb;
     tbl_wdata    = 8'hA5;
     for (int count = 0; count < length; count++) begin
       @(negedge clk);
-      if (mout_valid !== 1'b0 || pos_retire !== 1'b0 || fifo_count !== 7'd0
+      if (mout_valid !== 1'b0 || mout_first !== 1'b0 || pos_retire !== 1'b0 || fifo_count !== 7'd0
           || tbl_ack !== 1'b0) begin
         fail("outputs not cleared during reset");
       end
@@ -397,6 +424,7 @@ module merge_tb;
     active_cycles = 0;
     active_issues = 0;
     fifo_peak     = 0;
+    firsts_seen   = 0;
     cycle         = 0;
     ready_run     = 0;
     issue_active  = 1'b0;
@@ -471,6 +499,9 @@ module merge_tb;
     if (mout_valid || fifo_count != 0 || retired_total != total_samples) begin
       fail($sformatf("not drained: fifo_count %0d, retired %0d of %0d", fifo_count,
                      retired_total, total_samples));
+    end
+    if (firsts_seen < frames) begin
+      fail($sformatf("%0d frame markers for %0d frames", firsts_seen, frames));
     end
     if (acks_seen != requests_sent) begin
       fail($sformatf("%0d acknowledges for %0d requests", acks_seen, requests_sent));

@@ -44,6 +44,8 @@ module tb_warp;
   logic [2:0][7:0]    tr_col;
   logic [2:0][7:0]    tr_fx;
   logic [2:0][7:0]    tr_fy;
+  logic [2:0]         tr_far_x;
+  logic [2:0]         tr_far_y;
   logic [2:0]         ev_ring_clamp;
   logic [2:0]         ev_col_clamp;
 
@@ -90,6 +92,8 @@ module tb_warp;
       .tr_col        (tr_col[e]),
       .tr_fx         (tr_fx[e]),
       .tr_fy         (tr_fy[e]),
+      .tr_far_x      (tr_far_x[e]),
+      .tr_far_y      (tr_far_y[e]),
       .ev_ring_clamp (ev_ring_clamp[e]),
       .ev_col_clamp  (ev_col_clamp[e])
     );
@@ -104,9 +108,9 @@ module tb_warp;
   logic [215:0] homography0   [0:MAX_ROWS-1];
   logic [215:0] homography1   [0:MAX_ROWS-1];
   logic [215:0] homography2   [0:MAX_ROWS-1];
-  logic [31:0]  position0     [0:MAX_WORDS-1];
-  logic [31:0]  position1     [0:MAX_WORDS-1];
-  logic [31:0]  position2     [0:MAX_WORDS-1];
+  logic [32:0]  position0     [0:MAX_WORDS-1];
+  logic [32:0]  position1     [0:MAX_WORDS-1];
+  logic [32:0]  position2     [0:MAX_WORDS-1];
 
   string vectors;
   int    seed;
@@ -128,7 +132,7 @@ module tb_warp;
       return homography2[index];
   endfunction
 
-  function automatic logic [31:0] position(int e, int index);
+  function automatic logic [32:0] position(int e, int index);
     if (e == 0)
       return position0[index];
     else if (e == 1)
@@ -214,18 +218,18 @@ module tb_warp;
   // ------------------------------------------------------------------------
 
   task automatic take_position(int row_index, int j);
-    logic [31:0] word;
+    logic [32:0] word;
     adv = 1'b1;
     checks++;
-    if (^{tr_slot, tr_col, tr_fx, tr_fy} === 1'bx)
+    if (^{tr_slot, tr_col, tr_fx, tr_fy, tr_far_x, tr_far_y} === 1'bx)
       fail("unknown transport register");
     for (int e = 0; e < 3; e++) begin
       word = position(e, row_index * POSITIONS + j);
       checks++;
-      if ({tr_slot[e], tr_col[e], tr_fx[e], tr_fy[e]} !== word[31:2])
-        fail($sformatf("row %0d lane %0d position %0d: slot %0d col %0d fx %0d fy %0d, expected %0d %0d %0d %0d",
-                       row_index, e, j, tr_slot[e], tr_col[e], tr_fx[e], tr_fy[e],
-                       word[30:26], word[25:18], word[17:10], word[9:2]));
+      if ({tr_slot[e], tr_col[e], tr_fx[e], tr_fy[e], tr_far_x[e], tr_far_y[e]} !== word[32:2])
+        fail($sformatf("row %0d lane %0d position %0d: slot %0d col %0d fx %0d fy %0d far %0d %0d, expected %0d %0d %0d %0d %0d %0d",
+                       row_index, e, j, tr_slot[e], tr_col[e], tr_fx[e], tr_fy[e], tr_far_x[e], tr_far_y[e],
+                       word[32:28], word[27:20], word[19:12], word[11:4], word[3], word[2]));
       expect_ring[e]   = word[1];
       expect_column[e] = word[0];
     end

@@ -73,11 +73,11 @@ def coordinate(ku, kv, j, stripe, y, stripes, rows, win_lo, win_hi):
     if i < 0:
         i, fx = 0, 0
     if i > imax:
-        i, fx = imax, 255
+        i, fx = imax, 256
     if iv < 0:
         iv, fy = 0, 0
     if iv > vmaxi:
-        iv, fy = vmaxi, 255
+        iv, fy = vmaxi, 256
     cimg = 2 * i + px
     r0 = 2 * iv + py
 
@@ -86,11 +86,11 @@ def coordinate(ku, kv, j, stripe, y, stripes, rows, win_lo, win_hi):
     if c < 0:
         c, fx, column_clamp = px, 0, True
     if c > 252 + px:
-        c, fx, column_clamp = 252 + px, 255, True
+        c, fx, column_clamp = 252 + px, 256, True
 
     ring_clamp = False
     if r0 + 2 > win_hi:
-        r0, fy, ring_clamp = win_hi - 2 - ((win_hi - py) & 1), 255, True
+        r0, fy, ring_clamp = win_hi - 2 - ((win_hi - py) & 1), 256, True
     if r0 < win_lo:
         r0, fy, ring_clamp = win_lo + ((win_lo ^ py) & 1), 0, True
     return r0 & 31, c, fx, fy, ring_clamp, column_clamp
@@ -246,6 +246,7 @@ def write_case(name, out, seed):
     positions = [[], [], []]
     ring_count = 0
     column_count = 0
+    far_count = 0
 
     for stripes, rows, cx, cy, rule, window in frames:
         config.append((stripes << 36) | (rows << 24) | (cx << 12) | cy)
@@ -274,8 +275,13 @@ def write_case(name, out, seed):
                             ku, kv, j, stripe, y, stripes, rows, win_lo, win_hi)
                         ring_count += ring
                         column_count += column
-                        positions[e].append((slot << 26) | (c << 18) | (fx << 10)
-                                            | (fy << 2) | (ring << 1) | column)
+                        # A fraction of 256 goes as the far flag and 0
+                        far_x, far_y = fx >> 8, fy >> 8
+                        far_count += far_x | far_y
+                        positions[e].append((slot << 28) | (c << 20)
+                                            | ((fx & 255) << 12) | ((fy & 255) << 4)
+                                            | (far_x << 3) | (far_y << 2)
+                                            | (ring << 1) | column)
 
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, "config.hex"), "w") as f:
@@ -286,10 +292,10 @@ def write_case(name, out, seed):
         with open(os.path.join(out, "homography%d.hex" % e), "w") as f:
             f.writelines("%054x\n" % word for word in homographies[e])
         with open(os.path.join(out, "position%d.hex" % e), "w") as f:
-            f.writelines("%08x\n" % word for word in positions[e])
-    print("%-9s %4d rows, %6d positions, %5d ring clamps, %5d column clamps"
-          % (name, len(rows_file), 3 * POSITIONS * len(rows_file),
-             ring_count, column_count))
+            f.writelines("%09x\n" % word for word in positions[e])
+    print("%-9s %4d rows, %6d positions, %5d ring clamps, %5d column clamps, "
+          "%5d far" % (name, len(rows_file), 3 * POSITIONS * len(rows_file),
+                       ring_count, column_count, far_count))
 
 
 def main():
