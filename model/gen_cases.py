@@ -252,6 +252,50 @@ class Case:
         return sum(result.event_count(name) for result in self.results)
 
 
+# Knots and row ranges of every row of a case's first frame, recomputed
+# with the model's own steps
+def frame_rows(case):
+    engine = model.HdrModel()
+    frame = case.frames[0]
+    for addr, data in frame.writes:
+        engine.apb_write(addr, data)
+    for word in frame.records:
+        engine.gyro(word)
+    engine.apb_write(model.CTRL, 0x3)
+    result = engine.start_frame()
+    config = result.config
+    for stripe in range(config.stripes):
+        previous_low = 0
+        for y in range(config.rows):
+            lanes = []
+            for e in range(model.EXPOSURES):
+                h = engine.row_homography(config, result, y, e)
+                ku, kv = model.knots(h, config.cx, config.cy, stripe, y)
+                lanes.append((ku, kv) + model.row_range(kv, config.rows))
+            window = model.shared_window([lane[2] for lane in lanes],
+                                         [lane[3] for lane in lanes],
+                                         previous_low)
+            previous_low = window[0]
+            yield config, stripe, y, lanes, window
+
+
+# Buffer column of every position after the image clamp, before the
+# buffer clamp
+def column_extent(case):
+    least = greatest = None
+    for config, stripe, y, lanes, _ in frame_rows(case):
+        imax = (model.STRIPE_WIDTH * config.stripes - 4) // 2
+        for ku, _, _, _ in lanes:
+            for j in range(model.POSITIONS):
+                u = model.linear_step(ku[j >> 5], ku[(j >> 5) + 1], j & 31)
+                px = j & 1
+                i = min(max((u - (px << 10)) >> 11, 0), imax)
+                c = 2 * i + px - (model.STRIPE_WIDTH * stripe - model.MARGIN)
+                least = c if least is None else min(least, c)
+                greatest = c if greatest is None else max(greatest, c)
+    return least, greatest
+
+
 def normal_blobs(rng, width, rows):
     return random_blobs(rng, width, rows, 3, 1500000)
 
@@ -274,6 +318,11 @@ def case_workload(wt_entries):
                 [setting], motion, rng, default_tables(wt_entries),
                 normal_blobs).run(wt_entries)
     check(case.status == 0, case, "clamp status in normal operation")
+
+    # The bench bounds the stripe start by a first window of four rows
+    for _, stripe, y, _, window in frame_rows(case):
+        check(y > 0 or window == (0, 3), case,
+              "first window of stripe %d is rows %d to %d" % ((stripe,) + window))
     return case
 
 
@@ -302,13 +351,24 @@ def case_align(wt_entries):
 def case_backpressure(wt_entries):
     rng = random.Random(1003)
     setting = Setting(1, 24)
-    motion = Motion(rng, (rng.randint(-300, 300), rng.randint(-300, 300), -60),
-                    (60, 60, 20))
+    motion = Motion(rng, (800, rng.randint(-300, 300), 3000), (20, 20, 10))
     case = Case("backpressure", "random stalls on input and output",
                 [setting], motion, rng, default_tables(wt_entries),
                 normal_blobs).run(wt_entries)
     check(case.status == 0, case, "clamp status in normal operation")
+    check(lane0_late_high(case), case,
+          "lane 0 never sets the window's last row from a late knot")
     return case
+
+
+# Lane 0 has the greatest row range in some rows, with a late knot
+# above knot 0, so the window's last row rests on lane 0's greatest knot
+def lane0_late_high(case):
+    for config, _, _, lanes, _ in frame_rows(case):
+        first_hi = min(max((lanes[0][1][0] >> 10) + 2, 3), config.rows - 1)
+        if lanes[0][3] > max(lanes[1][3], lanes[2][3], first_hi):
+            return True
+    return False
 
 
 # Frame 1 reads slots 124 to 3, across the track ring's wrap
@@ -379,6 +439,12 @@ def case_edges(wt_entries):
                  "buffer_left", "buffer_right"):
         check(case.events(name) > 0, case, "no %s clamp" % name)
     check(case.status & model.COL_CLAMP, case, "COL_CLAMP not set")
+
+    # Far enough outside the buffer that a column wrapped modulo 256 would
+    # read the other side
+    least, greatest = column_extent(case)
+    check(least <= -16 and greatest >= model.BUFFER_COLUMNS + 16, case,
+          "source columns %d to %d stay near the buffer" % (least, greatest))
     return case
 
 
@@ -403,19 +469,30 @@ def saturated_blobs(rng, width, rows):
     return blobs
 
 
+# With no rotation, weight only on exposure 2 and GAIN2 = 1.0, every pixel
+# is the short exposure's sample at that position, image edges included, so
+# the bench checks it against the input as well as against the model.
 def case_zero_weight(wt_entries):
     rng = random.Random(1011)
-    setting = Setting(1, 16)
-    motion = Motion(rng, (100, -150, 30), (40, 40, 10))
+    setting = Setting(1, 16, gains=(0x0100, 0x0800, 0x0100))
+    motion = Motion(rng)
     zero_from = 3 * wt_entries // 4
-    tables = [ramp_table(wt_entries, KNEES[e] * 0.85, zero_from)
-              for e in range(model.EXPOSURES)]
+    tables = [[0] * wt_entries, [0] * wt_entries,
+              ramp_table(wt_entries, KNEES[2] * 0.85, zero_from)]
     case = Case("zero_weight", "weight sum of zero on saturated input",
                 [setting], motion, rng, tables, saturated_blobs).run(wt_entries)
     zero = case.results[0].zero_den
     check(0 < zero < len(case.results[0].pixels), case,
           "%d positions with a zero weight sum" % zero)
     check(case.status == 0, case, "clamp status in normal operation")
+
+    buffers = model.unpack_beats(case.frames[0].beats, setting.stripes,
+                                 setting.rows)
+    for index, pixel in enumerate(case.results[0].pixels):
+        stripe, rest = divmod(index, model.STRIPE_WIDTH * setting.rows)
+        y, j = divmod(rest, model.STRIPE_WIDTH)
+        check(pixel == buffers[stripe][2][y][j + model.MARGIN], case,
+              "pixel %d is not the short exposure's sample" % index)
     return case
 
 

@@ -17,6 +17,7 @@ module hdr_engine_tb;
   localparam real PIXEL_CYCLE_LIMIT = 1.9;
   localparam int  BAND_FIRST_ROW    = 8;
   localparam int  BAND_ROWS         = 64;
+  localparam int  FIRST_WINDOW_ROWS = 5;
 
   localparam real PCLK_NS           = 5.0;
   localparam int  RESET_CLK_CYCLES  = 32;
@@ -37,6 +38,10 @@ module hdr_engine_tb;
   localparam int  PROGRESS_LIMIT    = 40000;
   localparam real DRIVE_NS          = 1.0;
   localparam real CLK_DRIVE_NS      = 0.1;
+
+  localparam int  LONG_STALL_CYCLES = 200;
+  localparam int  TOGGLE_RUN_CYCLES = 32;
+  localparam int  HOLD_CHECK_CYCLES = 3000;
 
   // ==========================================================================
   // Register map
@@ -66,6 +71,10 @@ module hdr_engine_tb;
   localparam logic [11:0] ADDR_WT2          = 12'h800;
 
   localparam logic [31:0] ID_VALUE          = 32'h4844_5231;
+
+  localparam logic [31:0] CTRL_ENABLE       = 32'h1;
+  localparam logic [31:0] CTRL_COMMIT       = 32'h2;
+  localparam logic [31:0] CTRL_HOLD         = 32'h4;
 
   localparam int REGISTER_COUNT = 19;
   localparam logic [11:0] REGISTERS [REGISTER_COUNT] = '{
@@ -106,6 +115,7 @@ module hdr_engine_tb;
 
   logic        sin_valid  = 0;
   logic        sin_ready;
+  logic        sin_first  = 0;
   logic [63:0] sin_data   = '0;
 
   logic        gyro_valid = 0;
@@ -124,6 +134,7 @@ module hdr_engine_tb;
 
   logic        mout_valid;
   logic        mout_ready = 0;
+  logic        mout_first;
   logic [23:0] mout_data;
 
   logic        dbg_coord_valid;
@@ -142,6 +153,7 @@ module hdr_engine_tb;
     .scan_out         (scan_out),
     .sin_valid        (sin_valid),
     .sin_ready        (sin_ready),
+    .sin_first        (sin_first),
     .sin_data         (sin_data),
     .gyro_valid       (gyro_valid),
     .gyro_ready       (gyro_ready),
@@ -157,6 +169,7 @@ module hdr_engine_tb;
     .apb_irq          (apb_irq),
     .mout_valid       (mout_valid),
     .mout_ready       (mout_ready),
+    .mout_first       (mout_first),
     .mout_data        (mout_data),
     .dbg_coord_valid  (dbg_coord_valid),
     .dbg_coord_slot   (dbg_coord_slot),
@@ -195,6 +208,8 @@ module hdr_engine_tb;
   int          pixel_count [MAX_FRAMES];
   int          regs_first  [MAX_FRAMES];
   int          gyro_first  [MAX_FRAMES];
+  int          beat_first  [MAX_FRAMES];
+  int          pixel_first [MAX_FRAMES];
   int          total_regs;
   int          total_gyro;
   int          total_beats;
@@ -202,6 +217,7 @@ module hdr_engine_tb;
   logic [31:0] expected_status;
   int          first_rows;
   int          first_stripes;
+  int          frame_stripes [MAX_FRAMES];
 
   // Register image as software last wrote it
   logic [31:0] shadow [0:1023];
@@ -223,6 +239,28 @@ module hdr_engine_tb;
   longint      cycle             = 0;
   bit          hold_pending      = 0;
   logic [23:0] hold_data;
+  logic        hold_first;
+
+  // Rest of a frame cut by a core reset, which the source still sends
+  bit          sin_from_drain    = 0;
+  int          drain_index       = 0;
+  int          drain_end         = 0;
+  int          drain_taken       = 0;
+
+  // Output stall patterns
+  bit          ready_patterns    = 0;
+  int          ready_mode        = 0;
+  longint      stall_until       = 0;
+  int          stall_run         = 0;
+  int          stall_longest     = 0;
+  int          stall_single      = 0;
+  int          toggle_run        = 0;
+  int          toggle_longest    = 0;
+  logic        ready_last        = 0;
+
+  // Short exposure passed through unchanged
+  bit          passthrough       = 0;
+  int          edge_pixels       = 0;
 
   // Reset windows
   int          core_low_edges  = 0;
@@ -318,6 +356,69 @@ module hdr_engine_tb;
     return lines;
   endfunction
 
+  // Frame boundaries in the case streams
+  function automatic bit frame_first_beat(input int index);
+    for (int f = 0; f < frames; f++)
+      if (index == beat_first[f])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit frame_first_pixel(input int index);
+    for (int f = 0; f < frames; f++)
+      if (index == pixel_first[f])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int frame_end_beat(input int index);
+    for (int f = 0; f < frames; f++)
+      if (index < beat_first[f] + beat_count[f])
+        return beat_first[f] + beat_count[f];
+    return total_beats;
+  endfunction
+
+  // Short-exposure sample of an output pixel, taken from the input beats
+  function automatic logic [15:0] short_sample(input int index);
+    int frame;
+    int local_index;
+    int rows;
+    int stripe;
+    int row;
+    int column;
+    int beat;
+    frame = 0;
+    for (int f = 0; f < frames; f++)
+      if (index >= pixel_first[f])
+        frame = f;
+    local_index = index - pixel_first[frame];
+    rows   = pixel_count[frame] / (ROW_PIXELS * frame_stripes[frame]);
+    stripe = local_index / (ROW_PIXELS * rows);
+    row    = local_index / ROW_PIXELS % rows;
+    column = local_index % ROW_PIXELS + 32;
+    beat   = beat_first[frame] + (stripe * rows + row) * 192 + column / 8 * 6 + 4 + column % 8 / 4;
+    return sin_mem[beat][16 * (column % 4) +: 16];
+  endfunction
+
+  function automatic bit edge_pixel(input int index);
+    int frame;
+    int local_index;
+    int rows;
+    int stripe;
+    int row;
+    int column;
+    frame = 0;
+    for (int f = 0; f < frames; f++)
+      if (index >= pixel_first[f])
+        frame = f;
+    local_index = index - pixel_first[frame];
+    rows   = pixel_count[frame] / (ROW_PIXELS * frame_stripes[frame]);
+    stripe = local_index / (ROW_PIXELS * rows);
+    row    = local_index / ROW_PIXELS % rows;
+    column = stripe * ROW_PIXELS + local_index % ROW_PIXELS;
+    return row < 2 || row >= rows - 2 || column < 2 || column >= ROW_PIXELS * frame_stripes[frame] - 2;
+  endfunction
+
   // ==========================================================================
   // Register model
   // ==========================================================================
@@ -349,7 +450,7 @@ module hdr_engine_tb;
     if (is_table(addr))
       return 32'h0000_00FF;
     case (addr)
-      ADDR_CTRL:         return 32'h0000_0001;
+      ADDR_CTRL:         return CTRL_ENABLE | CTRL_HOLD;
       ADDR_IRQ_ENABLE:   return 32'h0000_000E;
       ADDR_GEOMETRY:     return 32'h0FFF_001F;
       ADDR_CENTER:       return 32'h0FFF_0FFF;
@@ -446,23 +547,38 @@ module hdr_engine_tb;
     if (rst_n && core_reset_seen) begin
       // Input beats
       if (sin_valid && sin_ready) begin
-        in_index = in_index + 1;
-        moved    = 1;
+        if (sin_from_drain) begin
+          drain_index = drain_index + 1;
+          drain_taken = drain_taken + 1;
+        end else
+          in_index = in_index + 1;
+        moved = 1;
       end
 
       // Output pixels
-      if (hold_pending && !(mout_valid && mout_data == hold_data))
-        fail("mout_valid or mout_data changed while mout_ready was low");
+      if (hold_pending && !(mout_valid && mout_data == hold_data && mout_first == hold_first))
+        fail("mout_valid, mout_first or mout_data changed while mout_ready was low");
       if (mout_valid && mout_ready) begin
         moved = 1;
         if (!out_armed)
-          fail($sformatf("pixel %06x sent while no pixel is expected", mout_data));
+          fail($sformatf("pixel %06x (mout_first %b) sent while no pixel is expected", mout_data, mout_first));
         else if (out_index >= total_pixels)
           fail($sformatf("extra pixel %06x after the %0d expected", mout_data, total_pixels));
         else if (mout_data !== mout_mem[out_index])
-          fail($sformatf("pixel %0d (frame-relative row %0d, column %0d): got %06x, expected %06x",
+          fail($sformatf("pixel %0d (row %0d of the pass, column %0d): got %06x, expected %06x",
                          out_index, out_index / ROW_PIXELS, out_index % ROW_PIXELS,
                          mout_data, mout_mem[out_index]));
+        else if (mout_first !== frame_first_pixel(out_index))
+          fail($sformatf("pixel %0d: mout_first %b, expected %b", out_index, mout_first,
+                         frame_first_pixel(out_index)));
+        if (passthrough) begin
+          if (mout_data !== {8'h0, short_sample(out_index)})
+            fail($sformatf("pixel %0d (row %0d of the pass, column %0d): got %06x, short exposure sent %04x",
+                           out_index, out_index / ROW_PIXELS, out_index % ROW_PIXELS,
+                           mout_data, short_sample(out_index)));
+          if (edge_pixel(out_index))
+            edge_pixels = edge_pixels + 1;
+        end
         if (out_index == BAND_FIRST_ROW * ROW_PIXELS)
           mark_band_first = cycle;
         if (out_index == (BAND_FIRST_ROW + BAND_ROWS) * ROW_PIXELS)
@@ -476,6 +592,25 @@ module hdr_engine_tb;
       end
       hold_pending = mout_valid && !mout_ready;
       hold_data    = mout_data;
+      hold_first   = mout_first;
+
+      // Stall statistics while a pixel waits
+      if (mout_valid && !mout_ready)
+        stall_run = stall_run + 1;
+      else if (mout_valid) begin
+        if (stall_run == 1)
+          stall_single = stall_single + 1;
+        stall_run = 0;
+      end
+      if (stall_run > stall_longest)
+        stall_longest = stall_run;
+      if (mout_valid && mout_ready != ready_last)
+        toggle_run = toggle_run + 1;
+      else if (mout_valid)
+        toggle_run = 0;
+      if (toggle_run > toggle_longest)
+        toggle_longest = toggle_run;
+      ready_last = mout_ready;
 
       // Debug strobes, sample before coordinate so that a full pipeline pairs in order
       if (dbg_sample_valid) begin
@@ -518,6 +653,9 @@ module hdr_engine_tb;
       idle_cycles = 0;
     else if (progress_armed && out_index < total_pixels) begin
       idle_cycles = idle_cycles + 1;
+      if (idle_cycles > PROGRESS_LIMIT && in_index == total_beats)
+        fail($sformatf("timeout: the source stopped after its last beat, and pixels %0d to %0d never came in %0d cycles (mout_valid %b)",
+                       out_index, total_pixels - 1, PROGRESS_LIMIT, mout_valid));
       if (idle_cycles > PROGRESS_LIMIT)
         fail($sformatf("no transfer for %0d cycles: beats %0d of %0d, pixels %0d of %0d, sin_ready %b, mout_valid %b",
                        PROGRESS_LIMIT, in_index, total_beats, out_index, total_pixels,
@@ -533,13 +671,42 @@ module hdr_engine_tb;
       sin_valid <= 0;
     else if (sin_valid && !(rst_n && sin_ready))
       ;
-    else if (in_index < total_beats && random_below(100) < sin_percent_now) begin
-      sin_valid <= 1;
-      sin_data  <= sin_mem[in_index];
+    else if (drain_index < drain_end) begin
+      sin_valid      <= random_below(100) < sin_percent_now;
+      sin_data       <= sin_mem[drain_index];
+      sin_first      <= frame_first_beat(drain_index);
+      sin_from_drain <= 1;
+    end else if (in_index < total_beats && random_below(100) < sin_percent_now) begin
+      sin_valid      <= 1;
+      sin_data       <= sin_mem[in_index];
+      sin_first      <= frame_first_beat(in_index);
+      sin_from_drain <= 0;
     end else
       sin_valid <= 0;
-    mout_ready <= random_below(100) < ready_percent_now;
+    mout_ready <= next_ready();
   end
+
+  // Random ready, or in the backpressure run a pattern chosen every 64
+  // cycles: random, toggling every cycle, a stall of 64 to 400 cycles, or
+  // single-cycle stalls.
+  function automatic bit next_ready();
+    if (!ready_patterns)
+      return random_below(100) < ready_percent_now;
+    if (cycle < stall_until)
+      return 0;
+    if (cycle % 64 == 0) begin
+      ready_mode = random_below(6);
+      if (ready_mode == 3)
+        stall_until = cycle + 64 + random_below(337);
+    end
+    case (ready_mode)
+      0, 1:    return random_below(100) < ready_percent_now;
+      2:       return cycle[0];
+      3:       return 0;
+      4:       return random_below(5) != 0;
+      default: return 1;
+    endcase
+  endfunction
 
   // ==========================================================================
   // APB clock monitors
@@ -650,8 +817,9 @@ module hdr_engine_tb;
     shadow_write(addr, data);
   endtask
 
+  // apb_pwdata carries random values during reads, which must have no effect
   task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
-    apb_access(0, addr, '0, 0);
+    apb_access(0, addr, 32'(next_random()), 0);
     if (apb_err)
       fail($sformatf("APB read of %03x completed with apb_pslverr", addr));
     data = apb_rdata;
@@ -724,8 +892,8 @@ module hdr_engine_tb;
   // Resets
   // ==========================================================================
 
+  // The source and the sink are not reset with the core
   task automatic core_reset_effects();
-    stream_on         = 0;
     out_armed         = 0;
     progress_armed    = 0;
     sin_ready_allowed = 0;
@@ -838,6 +1006,8 @@ module hdr_engine_tb;
       pixel_count[f] = int'(meta_mem[4 + 4 * f]);
       regs_first[f]  = total_regs;
       gyro_first[f]  = total_gyro;
+      beat_first[f]  = total_beats;
+      pixel_first[f] = total_pixels;
       total_regs     = total_regs + regs_count[f];
       total_gyro     = total_gyro + gyro_count[f];
       total_beats    = total_beats + beat_count[f];
@@ -877,6 +1047,7 @@ module hdr_engine_tb;
         first_rows    = rows;
         first_stripes = stripes;
       end
+      frame_stripes[f] = stripes;
       if (pixel_count[f] != ROW_PIXELS * rows * stripes || beat_count[f] != ROW_PIXELS * rows * stripes)
         fail($sformatf("frame %0d of %s: %0d beats and %0d pixels for %0d rows of %0d stripes",
                        f, case_name, beat_count[f], pixel_count[f], rows, stripes));
@@ -887,15 +1058,48 @@ module hdr_engine_tb;
   // Case flow
   // ==========================================================================
 
-  task automatic apply_writes(input int frame);
+  typedef enum int {WRITES_ALL, WRITES_REGISTERS, WRITES_TABLES} writes_t;
+
+  task automatic apply_writes(input int frame, input writes_t which = WRITES_ALL);
     logic [11:0] addr;
     logic [31:0] data;
     for (int i = regs_first[frame]; i < regs_first[frame] + regs_count[frame]; i++) begin
       {addr, data} = regs_mem[i];
+      if (which == WRITES_REGISTERS && is_table(addr))
+        continue;
+      if (which == WRITES_TABLES && !is_table(addr))
+        continue;
       if (addr == ADDR_CTRL && data[0])
         sin_ready_allowed = 1;
       apb_write(addr, data);
     end
+  endtask
+
+  // Frame 0 of the apb run starts under CTRL.HOLD. Tables of other values
+  // are loaded first, the case's tables only while HOLD keeps the frame
+  // back, so a frame started early would use the wrong weights.
+  task automatic start_held();
+    logic [31:0] status;
+    logic [11:0] addr;
+    for (int t = 0; t < 3; t++)
+      for (int i = 0; i < WT_ENTRIES; i++) begin
+        addr = table_address(t, i);
+        apb_write(addr, 32'((t * 37 + i * 11 + 90) & 8'hFF));
+      end
+    apb_write(ADDR_CTRL, CTRL_HOLD | CTRL_COMMIT | CTRL_ENABLE);
+    apb_expect(ADDR_CTRL, CTRL_HOLD | CTRL_COMMIT | CTRL_ENABLE, "CTRL with HOLD, a commit pending and ENABLE");
+    apb_expect_error(1, ADDR_GAIN1, 32'h0000_0123, "staged write with a commit pending under HOLD");
+    wait_clk(HOLD_CHECK_CYCLES);
+    apb_read(ADDR_STATUS, status);
+    if (status[0])
+      fail("STATUS.BUSY read 1 with CTRL.HOLD set, so a frame started");
+    apply_writes(0, WRITES_TABLES);
+    apb_read(ADDR_STATUS, status);
+    if (status[0])
+      fail("STATUS.BUSY read 1 after the table load under CTRL.HOLD");
+    apb_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT under CTRL.HOLD");
+    sin_ready_allowed = 1;
+    apb_write(ADDR_CTRL, CTRL_ENABLE);
   endtask
 
   // Inputs change a little after the edge and ready is sampled at the
@@ -937,8 +1141,8 @@ module hdr_engine_tb;
     logic [31:0] count;
     for (int i = 0; i < POLL_LIMIT; i++) begin
       apb_read(ADDR_CTRL, ctrl);
-      if (ctrl[0] !== shadow[ADDR_CTRL[11:2]][0] || ctrl[31:2] != 0)
-        fail($sformatf("CTRL read %08x with ENABLE written as %0d", ctrl, shadow[ADDR_CTRL[11:2]][0]));
+      if ((ctrl & ~CTRL_COMMIT) !== shadow[ADDR_CTRL[11:2]])
+        fail($sformatf("CTRL read %08x with ENABLE and HOLD written as %08x", ctrl, shadow[ADDR_CTRL[11:2]]));
       if (!ctrl[1]) begin
         apb_read(ADDR_FRAME_COUNT, count);
         if (int'(count) >= frame)
@@ -955,7 +1159,7 @@ module hdr_engine_tb;
       if (!status[0])
         return;
     end
-    fail("STATUS.BUSY stayed 1 after the last pixel");
+    fail("timeout: STATUS.BUSY stayed 1 after the last pixel, so the frame never ended (no FRAME_DONE)");
   endtask
 
   task automatic begin_pass();
@@ -982,14 +1186,18 @@ module hdr_engine_tb;
     begin_pass();
 
     // Frame 0 setup
-    apply_writes(0);
+    apply_writes(0, test_name == "apb" ? WRITES_REGISTERS : WRITES_ALL);
     send_gyro(gyro_first[0], gyro_count[0]);
     wait_gyro_idle();
     hook_before_start();
 
     // Start
-    sin_ready_allowed = 1;
-    apb_write(ADDR_CTRL, 32'h3);
+    if (test_name == "apb")
+      start_held();
+    else begin
+      sin_ready_allowed = 1;
+      apb_write(ADDR_CTRL, CTRL_COMMIT | CTRL_ENABLE);
+    end
     mark_start     = cycle;
     progress_armed = 1;
 
@@ -1033,6 +1241,9 @@ module hdr_engine_tb;
     apb_expect(ADDR_CTRL, 32'h0, "CTRL after the last frame");
     if (dbg_count != 0)
       fail($sformatf("%0d debug coordinates without a sample", dbg_count));
+    if (drain_index != drain_end)
+      fail($sformatf("the block took %0d of the %0d beats left of the cut frame", drain_taken,
+                     drain_end - drain_index + drain_taken));
   endtask
 
   // ==========================================================================
@@ -1056,10 +1267,34 @@ module hdr_engine_tb;
   endtask
 
   task automatic hook_staged(input int frame);
+    logic [31:0] ctrl;
     if (test_name == "apb") begin
       // A second commit while one is pending gives one commit
       apb_write(ADDR_CTRL, 32'h3);
       apb_expect(ADDR_CTRL, 32'h3, "CTRL with a commit pending");
+
+      // A staged write while the commit is pending is refused, so the
+      // next frame uses the committed group alone
+      apb_expect_error(1, ADDR_GAIN0, shadow[ADDR_GAIN0[11:2]] ^ 32'h0000_0140,
+                       "staged write with a commit pending during a frame");
+      apb_expect_error(1, ADDR_CENTER, shadow[ADDR_CENTER[11:2]] ^ 32'h0003_0005,
+                       "staged write with a commit pending during a frame");
+      apb_expect(ADDR_GAIN0, shadow[ADDR_GAIN0[11:2]], "GAIN0 after a refused staged write");
+      apb_read(ADDR_CTRL, ctrl);
+      if (ctrl != 32'h3)
+        fail($sformatf("CTRL read %08x after the refused staged writes; frame %0d started before they were checked",
+                       ctrl, frame));
+
+      // Only reads of IRQ_ENABLE, with other data on apb_pwdata, until the
+      // frame start that applies the commit
+      for (int i = 0; i <= POLL_LIMIT && !apb_irq; i++) begin
+        if (i == POLL_LIMIT)
+          fail("timeout: no FRAME_DONE interrupt from frame 0");
+        apb_access(0, ADDR_IRQ_ENABLE, ~shadow[ADDR_IRQ_ENABLE[11:2]], 0);
+        if (apb_err || apb_rdata != shadow[ADDR_IRQ_ENABLE[11:2]])
+          fail($sformatf("IRQ_ENABLE read %08x with apb_pslverr %b around a frame start", apb_rdata, apb_err));
+      end
+      apb_expect(ADDR_IRQ_ENABLE, shadow[ADDR_IRQ_ENABLE[11:2]], "IRQ_ENABLE after a frame start");
     end
   endtask
 
@@ -1155,11 +1390,17 @@ module hdr_engine_tb;
         apb_write(addr, 32'hA5A5_A5A5 ^ 32'(addr));
         apb_expect(addr, shadow[addr[11:2]], "register after writing a pattern");
       end
+      apb_expect(addr, shadow[addr[11:2]], "register read a second time");
     end
-    apb_write(ADDR_CTRL, 32'hFFFF_FFFC);
-    apb_expect(ADDR_CTRL, 32'h0, "CTRL after writing ones outside ENABLE and COMMIT");
-    apb_write(ADDR_CTRL, 32'h2);
-    apb_expect(ADDR_CTRL, 32'h2, "CTRL with a commit pending and ENABLE 0");
+    apb_write(ADDR_CTRL, 32'hFFFF_FFF8);
+    apb_expect(ADDR_CTRL, 32'h0, "CTRL after writing ones outside ENABLE, COMMIT and HOLD");
+    apb_write(ADDR_CTRL, CTRL_HOLD);
+    apb_expect(ADDR_CTRL, CTRL_HOLD, "CTRL with HOLD");
+    apb_expect(ADDR_CTRL, CTRL_HOLD, "CTRL with HOLD read a second time");
+    apb_write(ADDR_CTRL, 32'h0);
+    apb_write(ADDR_CTRL, CTRL_COMMIT);
+    apb_expect(ADDR_CTRL, CTRL_COMMIT, "CTRL with a commit pending and ENABLE 0");
+    apb_expect_error(1, ADDR_CENTER, 32'h0123_0456, "staged write with a commit pending while idle");
     apb_write(ADDR_STATUS, 32'hFFFF_FFFF);
     apb_expect(ADDR_STATUS, 32'h0, "STATUS after writing ones while idle");
     expect_irq(0, 0, "with STATUS clear and every enable set");
@@ -1390,7 +1631,7 @@ module hdr_engine_tb;
     bit  both;
     real gap;
 
-    point = total_pixels * (15 + random_below(55)) / 100;
+    point = total_pixels * (15 + random_below(30)) / 100;
     while (out_index < point)
       @(posedge clk);
     wait_clk(random_below(200));
@@ -1399,6 +1640,7 @@ module hdr_engine_tb;
 
     if (!both) begin
       core_reset_during_access(ADDR_IRQ_ENABLE, 32'hE, 0, caught);
+      start_drain();
       if (!caught)
         fail("the access meant to be in flight at rst_n had already completed");
       hold_reset();
@@ -1415,12 +1657,25 @@ module hdr_engine_tb;
           reset_asserted_at = $realtime;
           abort_apb_master();
           core_reset_effects();
+          start_drain();
         end
       join
       hold_reset();
       release_both(cut_kind == CUT_BOTH_CORE_FIRST);
     end
     check_reset_values("reset value after the reset in mid-traffic");
+    $display("core reset at pixel %0d of %0d and beat %0d of %0d; the source goes on with %0d beats of the cut frame",
+             out_index, total_pixels, in_index, total_beats, drain_end - drain_index + drain_taken);
+  endtask
+
+  // The source keeps its beat and goes on with the rest of the cut frame
+  task automatic start_drain();
+    if (in_index >= total_beats - ROW_PIXELS)
+      fail($sformatf("the cut came at beat %0d of %0d, with no row of the frame left to send", in_index, total_beats));
+    drain_index    = in_index;
+    drain_end      = frame_end_beat(in_index);
+    drain_taken    = 0;
+    sin_from_drain = 1;
   endtask
 
   // Both resets released in the given order, with an access selected in the
@@ -1539,6 +1794,49 @@ module hdr_engine_tb;
     $display("FIGURE cycles %0d", mark_last_pixel - mark_start);
     if (per_pixel > PIXEL_CYCLE_LIMIT)
       fail($sformatf("%0.3f cycles per pixel over the band, above %0.1f", per_pixel, PIXEL_CYCLE_LIMIT));
+
+    // The case's first window is rows 0 to 3, so a stripe start waits for
+    // four input rows and at most one more row of write slots and pipeline
+    if (stripe_start > FIRST_WINDOW_ROWS * ROW_PIXELS)
+      fail($sformatf("stripe start of %0d cycles, above %0d for a first window of four rows",
+                     stripe_start, FIRST_WINDOW_ROWS * ROW_PIXELS));
+  endtask
+
+  task automatic stall_checks();
+    $display("output stalls: longest %0d cycles, %0d single cycles, longest run of toggling ready %0d",
+             stall_longest, stall_single, toggle_longest);
+    if (stall_longest < LONG_STALL_CYCLES)
+      fail($sformatf("longest output stall %0d cycles, below %0d", stall_longest, LONG_STALL_CYCLES));
+    if (stall_single == 0)
+      fail("no single-cycle output stall");
+    if (toggle_longest < TOGGLE_RUN_CYCLES)
+      fail($sformatf("mout_ready toggled for at most %0d cycles in a row", toggle_longest));
+  endtask
+
+  // The zero_weight case must weigh exposure 2 alone at gain 1.0 with no
+  // rotation, so that every pixel is the short exposure's input sample.
+  task automatic passthrough_premise();
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [79:0] word;
+    bit          gain_one;
+    int          zero_entries;
+    gain_one     = 0;
+    zero_entries = 0;
+    for (int i = 0; i < total_regs; i++) begin
+      {addr, data} = regs_mem[i];
+      if (addr == ADDR_GAIN2)
+        gain_one = data[15:0] == 16'h0100;
+      if (is_table(addr) && addr < ADDR_WT2 && data[7:0] == 0)
+        zero_entries++;
+    end
+    for (int i = 0; i < total_gyro; i++) begin
+      word = gyro_mem[i];
+      if (!word[79] && word[63:16] != 0)
+        fail($sformatf("case %s: gyro record %0d turns the camera", case_name, i));
+    end
+    if (!gain_one || zero_entries != 2 * WT_ENTRIES)
+      fail($sformatf("case %s does not weigh the short exposure alone at GAIN2 = 0x100", case_name));
   endtask
 
   task automatic set_traffic(input bit sin_gaps, input int sin_floor,
@@ -1566,12 +1864,23 @@ module hdr_engine_tb;
       end
       "backpressure": begin
         set_traffic(1, 20, 1, 20);
+        ready_patterns = 1;
         run_pass(cut);
+        stall_checks();
+      end
+      "zero_weight": begin
+        set_traffic(1, 85, 1, 85);
+        passthrough_premise();
+        passthrough = 1;
+        run_pass(cut);
+        $display("every pixel equals the short exposure's input sample, %0d of them on the first or last two rows or columns",
+                 edge_pixels);
+        if (edge_pixels == 0)
+          fail("no edge pixel was checked against the input");
       end
       "frames2",
       "edges",
       "ring",
-      "zero_weight",
       "knot": begin
         set_traffic(1, 85, 1, 85);
         run_pass(cut);
