@@ -105,6 +105,15 @@ tables, the pose register file, the configuration registers and the lane
 datapaths, which are idle between frames. At-speed capture is timed in
 ``func``.
 
+``scan_en`` is driven by the tester and changes only between shift and
+capture, with at least ten ``clk`` periods (two ``pclk`` periods) from a
+change to the next active clock edge. The flow therefore times paths from
+``scan_en`` as ten-cycle (two-cycle) multicycle paths, so that repair does
+not build its 17,000-pin tree for one period. Sign-off holds ``scan_en``
+by case analysis in each mode, so no signed-off path relies on the
+multicycle. The synchronizers' first stages are kept off the chains, and
+their scan input takes their own D.
+
 3. Units and data flow
 ======================
 

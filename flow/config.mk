@@ -86,6 +86,24 @@ export MACRO_ROWS_HALO_Y = 1
 
 export PLACE_DENSITY = 0.60
 
+# Scan chains are stitched by location once global placement has placed
+# every flip-flop
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# The SRAMs leave the clock net while the tree is built and join the
+# nearest register leaf after it. The constraints are read again once the
+# tree exists, because port budgets count from its mean arrival, and only
+# then is timing repaired (setup at SS, hold at SS and FF).
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 10
+
 # ==========================================================================
 # Routing
 # ==========================================================================

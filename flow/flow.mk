@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(shell python3 flow/scripts/design_files.py $(CURDIR))
 
-.PHONY: synth floorplan place report-placed layout-image flow-checks ci-place flow-tests
+.PHONY: synth floorplan place cts route final scan report-placed layout-image flow-checks ci-place flow-tests
 
 # ==========================================================================
 # Stages, for a work folder $(1)
@@ -60,6 +60,19 @@ floorplan: synth
 place: floorplan
 	$(ORFS) WORK_HOME=$(FLOW_WORK) place
 
+cts: place
+	$(ORFS) WORK_HOME=$(FLOW_WORK) cts
+
+route: cts
+	$(ORFS) WORK_HOME=$(FLOW_WORK) route
+
+# Fill, final report and the GDS
+final: route
+	$(ORFS) WORK_HOME=$(FLOW_WORK) finish
+	$(KIT_PYTHON) flow/scripts/check_withdrawn_shape.py --withdrawn $(WITHDRAWN) $(FLOW_WORK)/macros.mk \
+		$(FLOW_WORK)/$(STAGE_DIR)/1_2_yosys.v $(FLOW_WORK)/$(STAGE_DIR)/6_final.odb \
+		$(FLOW_WORK)/$(STAGE_DIR)/6_final.v $(FLOW_WORK)/$(STAGE_DIR)/6_final.gds
+
 # ==========================================================================
 # Checks of the placed design
 # ==========================================================================
@@ -91,6 +104,16 @@ report-placed:
 
 layout-image:
 	$(KIT_PYTHON) flow/scripts/layout_image.py --odb $(PLACED_ODB) --out $(FLOW_WORK)/placed.png
+
+# ==========================================================================
+# Scan shift through every chain of the final netlist
+# ==========================================================================
+
+SCAN_NETLIST ?= $(FLOW_WORK)/$(STAGE_DIR)/6_final.v
+SCAN_CHAINS  ?= $(FLOW_WORK)/$(STAGE_DIR)/scan_chains.txt
+
+scan:
+	THREADS=3 tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # ==========================================================================
 # Continuous integration: through global placement

@@ -8,8 +8,8 @@
 # clk: stripe input, west edge
 # ==========================================================================
 
-set_input_delay  {*}$core_edge -max 415 [get_ports {sin_valid sin_data[*]}]
-set_input_delay  {*}$core_edge -min 0   [get_ports {sin_valid sin_data[*]}]
+set_input_delay  {*}$core_edge -max 415 [get_ports {sin_valid sin_first sin_data[*]}]
+set_input_delay  {*}$core_edge -min 0   [get_ports {sin_valid sin_first sin_data[*]}]
 set_output_delay {*}$core_edge -max 415 [get_ports sin_ready]
 set_output_delay {*}$core_edge -min 0   [get_ports sin_ready]
 
@@ -26,8 +26,8 @@ set_output_delay {*}$core_edge -min 0   [get_ports gyro_ready]
 # clk: merged output, notch floor
 # ==========================================================================
 
-set_output_delay {*}$core_edge -max 325 [get_ports {mout_valid mout_data[*]}]
-set_output_delay {*}$core_edge -min 0   [get_ports {mout_valid mout_data[*]}]
+set_output_delay {*}$core_edge -max 325 [get_ports {mout_valid mout_first mout_data[*]}]
+set_output_delay {*}$core_edge -min 0   [get_ports {mout_valid mout_first mout_data[*]}]
 set_input_delay  {*}$core_edge -max 325 [get_ports mout_ready]
 set_input_delay  {*}$core_edge -min 0   [get_ports mout_ready]
 

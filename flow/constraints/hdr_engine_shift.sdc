@@ -27,9 +27,9 @@ source flow/constraints/hdr_engine_common.sdc
 # against its clock. The functional budgets bind in func.
 set shift_budget [expr {$clk_period / 2}]
 
-set core_inputs  [get_ports {sin_valid sin_data[*] gyro_valid gyro_data[*] mout_ready scan_en
+set core_inputs  [get_ports {sin_valid sin_first sin_data[*] gyro_valid gyro_data[*] mout_ready scan_en
                              scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set core_outputs [get_ports {sin_ready gyro_ready mout_valid mout_data[*] dbg_*
+set core_outputs [get_ports {sin_ready gyro_ready mout_valid mout_first mout_data[*] dbg_*
                              scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set apb_inputs   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[7]}]
 set apb_outputs  [get_ports {apb_prdata[*] apb_pready apb_pslverr apb_irq scan_out[7]}]
