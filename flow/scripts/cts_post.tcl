@@ -38,36 +38,53 @@ proc tree_leaves {net} {
   return $leaves
 }
 
-proc driver_location {net} {
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getLocation]
+      return [$iterm getInst]
     }
   }
-  set bterm [lindex [$net getBTerms] 0]
-  return [lrange [$bterm getBBox] 0 1]
+  return NULL
 }
 
+# Each macro gets a buffer of its own beside its clock pin, a copy of the
+# nearest leaf buffer on that buffer's input net. The macro then sits at
+# leaf depth, as the registers that launch into it do, instead of loading
+# a leaf far away.
+set macro_index 0
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name net_name
   set pin [[$block findInst $inst_name] findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest ""
+  set nearest NULL
   set nearest_distance 0
   foreach leaf [tree_leaves [$block findNet $net_name]] {
-    lassign [driver_location $leaf] x y
+    set leaf_buffer [driver_of $leaf]
+    if {$leaf_buffer == "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      continue
+    }
+    lassign [$leaf_buffer getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest == "" || $distance < $nearest_distance} {
-      set nearest $leaf
+    if {$nearest == "NULL" || $distance < $nearest_distance} {
+      set nearest $leaf_buffer
       set nearest_distance $distance
     }
   }
-  if {$nearest == ""} {
-    error "cts_post: no register leaf under $net_name for $inst_name"
+  if {$nearest == "NULL"} {
+    error "cts_post: no leaf buffer under $net_name for $inst_name"
   }
-  $pin connect $nearest
-  puts [format "cts_post: %s on %s, driver %.1f um away" $inst_name [$nearest getName] \
-    [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+  set parent [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$macro_index"]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  set macro_net [odb::dbNet_create $block "clknet_macro_$macro_index"]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  puts [format "cts_post: %s on %s through %s, nearest leaf buffer %.1f um away" $inst_name \
+    [$parent getName] [$buffer getName] [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+  incr macro_index
 }
 
 # ==========================================================================
