@@ -371,19 +371,47 @@ def lane0_late_high(case):
     return False
 
 
-# Frame 1 reads slots 124 to 3, across the track ring's wrap
+# Frame 1 reads slots 124 to 3, across the track ring's wrap. Its centre
+# lies about 4000 columns right of and 1800 rows below the stripe, where a
+# reciprocal one unit off moves a knot by about half a unit. CY is chosen
+# so that some knots have a divisor whose quotient lies within 2^-12 of an
+# integer, the divider's hardest case.
 def case_frames2(wt_entries):
     rng = random.Random(1004)
     origin = 60 * SLOT + 0x9100
     first = Setting(1, 32, origin=origin, span_slots=6.0)
-    second = Setting(1, 32, origin=origin, span_slots=6.0, cx=102, cy=13,
+    second = Setting(1, 32, origin=origin, span_slots=6.0, cx=4000, cy=1825,
                      gains=(0x00F0, 0x0780, 0x3C80))
     motion = Motion(rng, (200, -250, 90), (50, 50, 20))
     case = Case("frames2", "two frames, other track half, new staged values",
                 [first, second], motion, rng, default_tables(wt_entries),
                 normal_blobs).run(wt_entries)
     check(case.status == 0, case, "clamp status in normal operation")
+    for offset in (-1, 1):
+        check(reciprocal_error_seen(case, offset, wt_entries), case,
+              "a reciprocal %+d unit off at a hard divisor changes no pixel"
+              % offset)
     return case
+
+
+# Divisors whose quotient (2^45 - 1) / Wc lies within 2^-12 of an integer
+def hard_divisor(w):
+    clamped = min(max(w, 1 << 21), (1 << 23) - 1)
+    remainder = ((1 << 45) - 1) % clamped
+    return remainder < 1 << 10 or remainder > clamped - (1 << 10)
+
+
+# Whether the case's pixels change with the reciprocal of every hard divisor
+# off by `offset`
+def reciprocal_error_seen(case, offset, wt_entries):
+    exact = model.reciprocal
+    model.reciprocal = lambda w: exact(w) + (offset if hard_divisor(w) else 0)
+    try:
+        results, _ = model.run_case(case.frames, wt_entries)
+    finally:
+        model.reciprocal = exact
+    return any(wrong.pixels != right.pixels
+               for wrong, right in zip(results, case.results))
 
 
 def case_apb(wt_entries):

@@ -292,6 +292,10 @@ module hdr_engine_tb;
   bit          cover_word  [3][2];
   bit          cover_row   [3][2];
   bit          cover_wrap  [3];
+  logic [4:0]  dbg_shown_slot   = '0;
+  logic [7:0]  dbg_shown_col    = '0;
+  logic [15:0] dbg_shown_sample = '0;
+  int          dbg_cleared      = 0;
 
   // APB master
   bit          apb_active = 0;
@@ -534,6 +538,14 @@ module hdr_engine_tb;
       if (sin_ready || gyro_ready || mout_valid || dbg_coord_valid || dbg_sample_valid)
         fail($sformatf("core reset: sin_ready %b gyro_ready %b mout_valid %b dbg %b%b not low",
                        sin_ready, gyro_ready, mout_valid, dbg_coord_valid, dbg_sample_valid));
+      if (dbg_coord_slot !== '0 || dbg_coord_col !== '0 || dbg_sample !== '0)
+        fail($sformatf("core reset: dbg_coord_slot %0d dbg_coord_col %0d dbg_sample %04x not 0",
+                       dbg_coord_slot, dbg_coord_col, dbg_sample));
+      if (dbg_shown_slot != 0 || dbg_shown_col != 0 || dbg_shown_sample != 0)
+        dbg_cleared = dbg_cleared + 1;
+      dbg_shown_slot   = '0;
+      dbg_shown_col    = '0;
+      dbg_shown_sample = '0;
     end
     if (!rst_n)
       gyro_ready_seen = 0;
@@ -644,6 +656,18 @@ module hdr_engine_tb;
       end
       if (dbg_sel_known && dbg_sel == 3 && (dbg_coord_valid || dbg_sample_valid))
         fail("debug strobe while DEBUG.SEL is 3");
+
+      // Debug values hold between strobes
+      if (dbg_coord_valid === 1'b1) begin
+        dbg_shown_slot = dbg_coord_slot;
+        dbg_shown_col  = dbg_coord_col;
+      end else if (dbg_coord_slot !== dbg_shown_slot || dbg_coord_col !== dbg_shown_col)
+        fail($sformatf("dbg_coord_slot %0d dbg_coord_col %0d without a strobe, last shown %0d %0d",
+                       dbg_coord_slot, dbg_coord_col, dbg_shown_slot, dbg_shown_col));
+      if (dbg_sample_valid === 1'b1)
+        dbg_shown_sample = dbg_sample;
+      else if (dbg_sample !== dbg_shown_sample)
+        fail($sformatf("dbg_sample %04x without a strobe, last shown %04x", dbg_sample, dbg_shown_sample));
     end else begin
       hold_pending = 0;
     end
@@ -1262,6 +1286,11 @@ module hdr_engine_tb;
         apb_write(ADDR_IRQ_ENABLE, 32'h2);
         expect_irq(0, 0, "before the first frame");
       end
+      "reset_core",
+      "reset_both": begin
+        if (cut_kind != CUT_NONE)
+          select_lane(random_below(3));
+      end
       default: ;
     endcase
   endtask
@@ -1630,6 +1659,7 @@ module hdr_engine_tb;
     bit  caught;
     bit  both;
     real gap;
+    int  cleared;
 
     point = total_pixels * (15 + random_below(30)) / 100;
     while (out_index < point)
@@ -1637,6 +1667,7 @@ module hdr_engine_tb;
     wait_clk(random_below(200));
     both = cut_kind != CUT_CORE;
     #(random_unit() * clk_period_ns);
+    cleared = dbg_cleared;
 
     if (!both) begin
       core_reset_during_access(ADDR_IRQ_ENABLE, 32'hE, 0, caught);
@@ -1664,6 +1695,8 @@ module hdr_engine_tb;
       release_both(cut_kind == CUT_BOTH_CORE_FIRST);
     end
     check_reset_values("reset value after the reset in mid-traffic");
+    if (dbg_cleared == cleared)
+      fail("the debug port held no value other than 0 when the core reset came");
     $display("core reset at pixel %0d of %0d and beat %0d of %0d; the source goes on with %0d beats of the cut frame",
              out_index, total_pixels, in_index, total_beats, drain_end - drain_index + drain_taken);
   endtask
