@@ -84,3 +84,50 @@ specification, and the test or run that covers it. Bench runs are those of
      - The 50,000-cell estimate leaves out scan, hold buffers and the clock tree, so a 7,000 um2 outline would sit at 55 to 58%.
      - ``WT_ENTRIES`` is set from the first synthesis, and the outline is set at RTL freeze from the routed area.
      - Cell count at first synthesis and placement (runs/), utilization over the L.
+
+2. Second review of the specification
+=====================================
+
+A second reading of the specification found six further cases. Each was
+given a directed check and run on the design, and the following table
+gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - No.
+     - Outcome
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - already handled
+     - The widened row range of the last output rows reaches past row ``ROWS - 1``, so they wait for rows that never come, and the last frame never ends.
+     - None needed. The row range is clipped to the image (``hi`` at most ``ROWS - 1``, ``lo`` at most ``ROWS - 4``), and writes of the next stripe wait until the current stripe is issued, so later input cannot hide the fault (specification, sections 4.3 and 6.2).
+     - Every bench run ends with a frame whose source stops after its last beat, and fails with a time-out if a pixel or FRAME_DONE never comes. Runs ``workload`` and ``edges`` reach the bottom rows.
+   * - S2
+     - fixed
+     - ``rst_n`` alone pulses in mid-frame while the source and the sink run on. The block takes the next beat as beat 0 of a frame, and every later frame is misassigned.
+     - Frame markers ``sin_first`` and ``mout_first``. After any frame start the stripe input discards beats up to the next ``sin_first``, and the first pixel of a frame carries ``mout_first`` (interface datasheet, sections 1.2, 1.5 and 5.1).
+     - Bench runs ``reset_core`` and ``reset_both``: the source sends the rest of the cut frame and then the next one, and neither the source nor the sink is reset. Every run checks ``mout_first`` on every pixel.
+   * - S3
+     - already handled
+     - A rotation moves the source 33 columns past the stripe's buffer, and an 8-bit buffer column wraps to the other side.
+     - None needed. The buffer clamp holds the window's left column to ``px`` to ``252 + px`` and sets COL_CLAMP (specification, section 4.4). Its high side now uses the far fraction of S6.
+     - Bench run ``edges`` reaches buffer columns -22 to 325, against the model, with COL_CLAMP expected. The case generator fails if the case reaches less than 16 columns past either end.
+   * - S4
+     - fixed
+     - Software commits group A and starts writing group B before the frame start, or loads the tables while a frame can start, so one frame mixes old and new settings.
+     - A write to a staged register while a commit is pending completes with ``apb_pslverr``, and ``CTRL.HOLD`` keeps frames from starting while the tables are loaded (interface datasheet, sections 2.1, 3.2 and 3.3).
+     - Bench run ``apb``: staged writes while a commit is pending are refused and leave the values unchanged, and with HOLD set no frame starts while new tables are loaded.
+   * - S5
+     - already handled
+     - ``mout_ready`` is registered before use, so the output register either sends a pixel twice or loses it.
+     - None needed. ``mout_ready`` acts directly on the output register and the FIFO's read pointer. This is now written as the one exception to registered inputs (specification, section 8).
+     - Bench run ``backpressure``: random, toggling, single-cycle and long stalls, a hold check on ``mout_valid``, ``mout_first`` and ``mout_data`` while ``mout_ready`` is low, and the in-order comparison with the model.
+   * - S6
+     - fixed
+     - With an 8-bit fraction, a coordinate clamped to the last two rows or columns reads 255/256 of the far sample and 1/256 of the near one, and a model written from the same rule agrees.
+     - Fractions run to 256, and a far flag makes the corner assignment take the far sample (specification, sections 4.4 and 4.6).
+     - Bench run ``zero_weight``: an identity pose with weights that send the short exposure, and every pixel, edges included, is checked against the input sample without the model. A model test checks the identity pose on a whole small image.

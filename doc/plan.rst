@@ -60,6 +60,23 @@ by ``set_max_delay`` of one destination period with
 ``-ignore_clock_latency``, and its hold check is removed by
 ``set_false_path -hold``.
 
+**Clock tree.** ``clk`` enters at the south pin near x = W/2, below the
+compute arm, and the tree builder spreads it from there over the
+registers, with the clock gates of the lanes, tables and pose register
+file as sinks of the root tree. The data that binds runs from the
+per-lane registers of the stripe writer and the read address decode into
+the SRAMs, and from the SRAMs into the window registers. The SRAMs are
+therefore clocked at leaf depth, like those registers. They leave the
+clock net while the tree is built, because the builder would give them a
+tree of their own (clocked well ahead of the registers), and each then
+gets a copy of the leaf buffer nearest its clock pin, on that buffer's
+input net (``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl``). Clock wires
+are estimated as M5 (19 ohm/um against the platform's 51). Once the tree
+is built the constraints are read again, since port budgets count from
+its mean arrival, and setup (SS) and hold (SS and FF, 10 ps margin) are
+repaired. ``flow/scripts/report_clock_tree.tcl`` gives the insertion
+delay and skew over every register and SRAM clock pin at each corner.
+
 2.2 Resets
 ----------
 

@@ -5,10 +5,14 @@
 include = "signoff/hdr_engine.limits.toml"
 design  = "design.json"
 
+# The flow's work folder; -D work=... judges another run's results
+[vars]
+work = "build/hdr_engine"
+
 [files]
-synth = "build/hdr_engine/results/asap7/hdr_engine/base/1_2_yosys.v"
-odb   = "build/hdr_engine/results/asap7/hdr_engine/base/6_final.odb"
-gds   = "build/hdr_engine/results/asap7/hdr_engine/base/6_final.gds"
+synth = "$work/results/asap7/hdr_engine/base/1_2_yosys.v"
+odb   = "$work/results/asap7/hdr_engine/base/6_final.odb"
+gds   = "$work/results/asap7/hdr_engine/base/6_final.gds"
 
 # ==========================================================================
 # Modes
@@ -76,3 +80,60 @@ reason = "scan flip-flops are swapped and chains stitched on the placed database
 figure = "frame_cycles"
 value  = "20 * (bench_stripe_start_cycles + 33.75 * bench_band_cycles)"
 max    = 16000000
+
+# ==========================================================================
+# Crossings
+# ==========================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.u_cdc.req_toggle", "u_apb_regs.u_cdc.ack_toggle", "u_apb_regs.irq_level"]
+reason = "request and acknowledge toggles of the register crossing, and the interrupt level, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n"]
+to     = ["u_reset_core.stage1_n", "u_reset_core.stage2_n", "u_reset_core_p.stage1_n", "u_reset_core_p.stage2_n"]
+reason = "core reset, asserted asynchronously and released through reset_sync in clk and in pclk"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["presetn"]
+to     = ["u_reset_apb.stage1_n", "u_reset_apb.stage2_n", "u_reset_apb_c.stage1_n", "u_reset_apb_c.stage2_n"]
+reason = "APB reset, asserted asynchronously and released through reset_sync in pclk and in clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_cdc.req_addr", "u_apb_regs.u_cdc.req_wdata", "u_apb_regs.u_cdc.req_write"]
+reason = "held on pclk from the request toggle until the acknowledge, and sampled on clk only once the toggle has passed u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.u_cdc.ack_rdata", "u_apb_regs.u_cdc.ack_slverr"]
+reason = "held on clk from the acknowledge toggle until the next request, and sampled on pclk only once the toggle has passed u_ack_sync"
+
+# ==========================================================================
+# Structure
+# ==========================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register has these bits, and ID (0x48445231) has them 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and at most 28 bits wide"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the slave starts an access at apb_psel and always inserts a wait state, so the access phase needs no apb_penable"
+
+[[allow]]
+what   = "unread_input"
+names  = ["gyro_data[0]", "gyro_data[1]", "gyro_data[2]", "gyro_data[3]", "gyro_data[4]", "gyro_data[5]", "gyro_data[6]", "gyro_data[7]", "gyro_data[8]", "gyro_data[9]", "gyro_data[10]", "gyro_data[11]", "gyro_data[12]", "gyro_data[13]", "gyro_data[14]", "gyro_data[15]", "gyro_data[64]", "gyro_data[65]", "gyro_data[66]", "gyro_data[67]", "gyro_data[68]", "gyro_data[69]", "gyro_data[70]", "gyro_data[71]"]
+reason = "reserved fields of the gyro record (interface datasheet, section 1.3)"
