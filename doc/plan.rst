@@ -412,9 +412,12 @@ complement, so ``x = -1`` has ``px = 1``):
 
 The fractions run from 0 to 256. A fraction of 256 ("far") selects the
 window's far sample exactly; it arises only from the clamps below. The
-RTL carries each fraction as 8 bits and a far flag, and the far flag
-makes the corner assignment take the far column or row for both of the
-window's columns or rows, with the fraction 0 (section 4.6).
+RTL carries each fraction as 8 bits and a far flag, with the fraction 0.
+The far flag in x points the left column select at the right column when
+the select registers load, and the far flag in y points the top row
+select at the bottom row in the window register, so both of the window's
+columns or rows give the far sample (section 4.6). Neither adds logic to
+the sample path.
 
 **Image clamp.** With ``imax = (192 * STRIPES - 4) / 2`` and
 ``vmaxi = (ROWS - 4) / 2``: if ``i < 0`` then ``i = 0`` and ``fx = 0``; if
