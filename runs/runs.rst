@@ -16,9 +16,19 @@ Run    Stage reached        WNS ps  TNS ns      Hold ps   Overflow   DRC       C
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 1      detailed placement   -127.3  -25.23      -7.3      0          not run   100,355  run1_placement.rst
 2      detailed placement   n/a     n/a         -8.1      0          not run   95,254   run2_placement.rst
+3      detailed placement   0.0     0.00        -9.6      0          not run   95,289   run3_full_pass.rst
+3      clock tree           +0.1    0.00        -92.0     n/a        not run   116,947  run3_full_pass.rst
+3      global route         +0.1    0.00        met       0          not run   117,749  run3_full_pass.rst
+4      clock tree           +3.4    0.00        -61.6     n/a        not run   n/a      run4_macro_clock.rst
+4      global route         +0.3    0.00        met       0          not run   n/a      run4_macro_clock.rst
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 
 Run 1 used the first integrated RTL with ``WT_ENTRIES`` = 64. Run 2 used
 32 entries, but its synthesis read an RTL in the middle of an edit, so its
 setup figure is not a result. Overflow figures are from a global route of
-the placed database. DRC is not run before detailed routing.
+the placed database. DRC is not run before detailed routing. Run 3
+placed the RTL of commit 6e82452 and took it on to routing, and run 4
+repeated its clock tree and global route with the SRAM clock change of
+commit 31fc166. After the tree, setup and hold are the flow's own figures
+with propagated clocks after repair, and "met" means within the 10 ps
+hold margin at both corners. A WNS of 0.0 means that no endpoint fails.

@@ -11,7 +11,7 @@ banks (in place of the withdrawn 256x256 shape) and one fakeram7_128x64
 pose track, on an L-shaped floorplan whose top-right quarter is left to the
 tone mapper.
 
-![Placed layout, run 1](runs/run1_placed.png)
+![Placed layout, run 3](runs/run3_placed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the old-to-new bank map is `doc/bank_map.rst`, and
@@ -21,51 +21,57 @@ the review findings are in `doc/design_review.rst`.
 
 The block is **not signed off**. The RTL, the reference model and the
 testbench are complete at full size, and all twelve bench runs pass, with
-coverage and mutants within their bars. The flow reaches detailed
-placement at 926 ps. Clock tree, routing, GDS and the full sign-off run are
-not done yet.
+coverage and mutants within their bars. Run 3 took the RTL of commit
+6e82452 through scan stitching, the clock tree and global routing at
+926 ps with setup and hold met in the flow's own timing, and is in
+detailed routing. The GDS and the full sign-off run are not done yet.
 
-The following table gives each target against its measured result. Bench
-figures come from the CI run of commit bdf0ac2 (`signoff run --only
-lock,design,bench,mutants,goals`). Coverage comes from commit 92d0122.
-Placement figures come from run 1 (`runs/run1_placement.rst`), which
-placed the first integrated RTL with 64 weight-table entries. Run 2 placed
-32 entries but read an RTL in the middle of an edit, so its timing is not
-a result (`runs/run2_placement.rst`). The RTL changes that shorten the
-failing stages of run 1 (commits 78b2ef8 to 32c2678) pass the bench and
-have not been placed yet.
+The following table gives each target against its measured result.
+Bench and mutant figures come from commit d587b78 (`signoff run --only
+lock,design,bench` and `--only mutants`), coverage from commit 95cb441.
+Layout figures come from run 3 (`runs/run3_full_pass.rst`), which used
+the RTL of commit 6e82452 and the flow of commit 9f75232, and from run 4
+(`runs/run4_macro_clock.rst`), which repeated its clock tree with commit
+31fc166.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 (placement: >= -46 ps) | -127.3 ps after placement | run 1 | open |
-| Hold at FF, 8 ps uncertainty | WNS >= 0 | -7.3 ps after placement, before hold repair | run 1 | open |
-| Sample latency | <= 6 cycles | 6 cycles, every alignment | bench `align`, bdf0ac2 | met |
-| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | bench `workload`, bdf0ac2 | met |
-| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 10,080,345 (from the band and a stripe start of 771 cycles) | bench `workload`, bdf0ac2 | met |
-| SLVT share of cells | <= 28% | 5.8% | run 1 | met at placement |
+| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 (placement: >= -46 ps) | no failing endpoint after placement; +0.1 ps after global routing (flow timing) | run 3 | met at placement; sign-off not run |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | within the 10 ps repair margin after global routing (flow timing) | run 3 | sign-off not run |
+| Sample latency | <= 6 cycles | 6 cycles, every alignment | bench `align`, d587b78 | met |
+| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | bench `workload`, d587b78 | met |
+| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 10,080,345 (from the band and a stripe start of 771 cycles) | bench `workload`, d587b78 | met |
+| SLVT share of cells | <= 28% | 6.2% | run 3, placement | met at placement |
 | Static IR drop per rail | <= 2% | not run | | open |
-| fakeram7_256x256 anywhere | none | absent from macro list, netlist and placed database | run 1 | GDS not built |
-| Utilization over the L | 52% | 52.0% (outline from synthesis area) | run 1 | routed area not known |
-| Synthesized cells | 50,000 planned, 100,000 locked bound | 98,953 at 64 entries; 96,476 at 32 entries | runs 1 and 2 | planned size corrected |
-| Line and branch coverage | >= 90% | pass | 92d0122 | met |
-| Mutants | 85% of 30, 70% of 20 | 86.7% and 85.0% (63921a0: pass) | bdf0ac2 | met |
+| fakeram7_256x256 anywhere | none | absent from macro list, netlist and placed database | run 3 | GDS not built |
+| Utilization over the L | 52% | 51.6% from synthesis; 54.8% after global routing | run 3 | outline to be set at freeze |
+| Synthesized cells | 50,000 planned, 100,000 locked bound | 97,252 at 32 entries | run 3 | planned size corrected |
+| Clock skew over registers (SS, placement parasitics) | | 153.6 ps; SRAMs +119.7 ps (run 3), +44.1 ps (run 4) | runs 3 and 4 | open |
+| Line and branch coverage | >= 90% | pass | 95cb441 | met |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0% | d587b78 | met |
 
 ## Closed and open
 
-Closed: specification, interface datasheet, bank map and review table;
-bit-exact reference model with its own tests; full RTL of every unit;
-self-checking testbench of twelve runs; four-state X check; constraints for
-`func` and `shift`; macro list without the withdrawn shape and its check;
-floorplan, macro and pin placement, power grid and scan flip-flop swap as
-scripts; placement at 926 ps.
+Closed: specification, interface datasheet, bank map and review table
+(findings R1 to R12 and the second review's cases S1 to S6); bit-exact
+reference model with its own tests; full RTL of every unit; self-checking
+testbench of twelve runs; four-state X check; constraints for `func` and
+`shift`; macro list without the withdrawn shape and its check; floorplan,
+macro and pin placement, power grid and scan flip-flop swap as scripts;
+placement at 926 ps within the trial bound (no failing endpoint at SS);
+scan stitching by location (seven `clk` chains and one `pclk` chain) and
+the scan shift check; the clock-tree scripts; global routing without
+overflow; the crossing schemes and structure allowances (both checks pass
+on run 3's globally routed database).
 
-Open: placed setup timing (-127.3 ps against -46 ps in run 1; the fixes
-are not yet placed); scan stitching, clock tree, routing, GDS and a full
-sign-off run (the checks that need them are listed in `signoff/pending`);
-IR drop. Seven mutants survive within the bars (commit 63921a0): a weight-table index bit, a
-divisor bit of the reciprocal, a debug column bit while no strobe is shown,
-a row-range bit of lane 1, the row-range maximum compare of lane 0, and two
-control points in the register crossing and the interrupt-enable write. Each needs a better test.
+Open: detailed routing, the GDS and a full sign-off run in both modes
+(the checks that need them are listed in `signoff/pending`); IR drop;
+register clock skew of 153.6 ps, which makes most of the hold buffers on
+the scan shift paths (run 4); the scan shift check and the four-state run
+on the final netlist. Two mutants survive within the bars, and both are
+held to be equivalent: bit 6 of a weight-table index sum, which with 32
+entries is a sample bit below the index, and the `req_new` condition of
+the register crossing's write-data capture, whose data is already stable.
 
 ## Building and testing
 
@@ -80,6 +86,8 @@ OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3.
 | `make bench` | Lock, design and bench checks |
 | `make mutants` | Mutants |
 | `make place` | Synthesis, floorplan and placement in `build/hdr_engine` |
+| `make cts`, `make route`, `make final` | Clock tree, routing, and fill, final report and GDS (with the withdrawn-shape check on every view) |
+| `make scan` | Scan shift through every chain of the final netlist, and the same on a broken copy that must fail |
 | `make signoff` | Every sign-off check |
 
 `build/` may be a link to a folder outside the checkout.
