@@ -34,7 +34,7 @@ mutants:
 	signoff run $(CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
 
 xcheck:
-	$(MAKE) -C tests/xcheck
+	sh tests/xcheck/run.sh
 
 # ==========================================================================
 # Flow

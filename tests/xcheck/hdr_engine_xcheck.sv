@@ -25,6 +25,7 @@ module hdr_engine_xcheck;
   reg          rst_n       = 1'b1;
   reg          presetn     = 1'b1;
   reg          sin_valid   = 1'b0;
+  reg          sin_first   = 1'b0;
   reg  [63:0]  sin_data    = 64'h0;
   reg          gyro_valid  = 1'b0;
   reg  [79:0]  gyro_data   = 80'h0;
@@ -43,6 +44,7 @@ module hdr_engine_xcheck;
   wire         apb_pslverr;
   wire         apb_irq;
   wire         mout_valid;
+  wire         mout_first;
   wire [23:0]  mout_data;
   wire         dbg_coord_valid;
   wire [4:0]   dbg_coord_slot;
@@ -60,6 +62,7 @@ module hdr_engine_xcheck;
     .scan_out         (scan_out),
     .sin_valid        (sin_valid),
     .sin_ready        (sin_ready),
+    .sin_first        (sin_first),
     .sin_data         (sin_data),
     .gyro_valid       (gyro_valid),
     .gyro_ready       (gyro_ready),
@@ -75,6 +78,7 @@ module hdr_engine_xcheck;
     .apb_irq          (apb_irq),
     .mout_valid       (mout_valid),
     .mout_ready       (mout_ready),
+    .mout_first       (mout_first),
     .mout_data        (mout_data),
     .dbg_coord_valid  (dbg_coord_valid),
     .dbg_coord_slot   (dbg_coord_slot),
@@ -111,11 +115,11 @@ module hdr_engine_xcheck;
     if (armed)
       clk_edges = clk_edges + 1;
     if (armed && clk_edges > ACTED_EDGES) begin
-      if ((^{sin_ready, gyro_ready, mout_valid, dbg_coord_valid, dbg_sample_valid}) === 1'bx) begin
+      if ((^{sin_ready, gyro_ready, mout_valid, mout_first, dbg_coord_valid, dbg_sample_valid}) === 1'bx) begin
         errors = errors + 1;
         if (errors <= 10)
-          $display("X at %0.3f ns: sin_ready %b gyro_ready %b mout_valid %b dbg_coord_valid %b dbg_sample_valid %b",
-                   $realtime, sin_ready, gyro_ready, mout_valid, dbg_coord_valid, dbg_sample_valid);
+          $display("X at %0.3f ns: sin_ready %b gyro_ready %b mout_valid %b mout_first %b dbg_coord_valid %b dbg_sample_valid %b",
+                   $realtime, sin_ready, gyro_ready, mout_valid, mout_first, dbg_coord_valid, dbg_sample_valid);
       end
     end
   end
