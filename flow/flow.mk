@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(shell python3 flow/scripts/design_files.py $(CURDIR))
 
-.PHONY: synth floorplan place cts route final scan report-placed layout-image flow-checks ci-place flow-tests
+.PHONY: synth floorplan place cts route final final-checks scan report-placed layout-image flow-checks ci-place flow-tests
 
 # ==========================================================================
 # Stages, for a work folder $(1)
@@ -104,6 +104,29 @@ report-placed:
 
 layout-image:
 	$(KIT_PYTHON) flow/scripts/layout_image.py --odb $(PLACED_ODB) --out $(FLOW_WORK)/placed.png
+
+# ==========================================================================
+# The project's own checks of the final database
+# ==========================================================================
+
+FINAL_ODB := $(FLOW_WORK)/$(STAGE_DIR)/6_final.odb
+
+# Floorplan targets and utilization over the L, Vt mix, and insertion delay
+# and skew over every register and SRAM clock pin, one corner a session
+final-checks:
+	$(KIT_PYTHON) flow/scripts/check_floorplan.py --odb $(FINAL_ODB) --config flow/config.mk \
+		--outline $(FLOW_WORK)/outline.json
+	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow REPORT_ODB=$(FINAL_ODB) \
+		REPORT_SDC=flow/constraints/hdr_engine_func.sdc REPORT_MACROS=$(FLOW_WORK)/macros.mk \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/report_placed.tcl \
+		| tee $(FLOW_WORK)/final_cells.rpt
+	set -o pipefail; for corner in slow fast; do \
+		PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow REPORT_ODB=$(FINAL_ODB) \
+			REPORT_SDC=flow/constraints/hdr_engine_func.sdc REPORT_MACROS=$(FLOW_WORK)/macros.mk \
+			REPORT_CORNER=$$corner REPORT_SPEF=$(FLOW_WORK)/$(STAGE_DIR)/6_final.spef \
+			$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/report_clock_tree.tcl \
+			| tee $(FLOW_WORK)/clock_tree_$$corner.rpt || exit 1; \
+	done
 
 # ==========================================================================
 # Scan shift through every chain of the final netlist

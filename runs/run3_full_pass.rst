@@ -33,7 +33,7 @@ Figure                              Run 3
 Synthesized cells                   97,252 (30,096 um2 with macros)
 Placed standard cells               95,289
 Taps and end caps                   7,200
-Flip-flops                          17,247 (17,178 on scan chains)
+Flip-flops                          17,247 (17,235 on scan chains)
 SLVT share of standard cells        6.2%
 Outline (W x H)                     351.5 x 234.4 um
 Setup at SS after placement         no failing endpoint
@@ -48,12 +48,10 @@ netlist holds.
 3. Scan and clock tree
 ======================
 
-Seven ``clk`` chains of 2,437 or 2,438 flip-flops and one ``pclk`` chain
+Seven ``clk`` chains of 2,445 or 2,446 flip-flops and one ``pclk`` chain
 of 117 were stitched after global placement. The three synchronizer first
-stages stay off the chains. The scan shift check of ``tests/scan`` was run on the
-stitched netlist of an earlier CI placement (the RTL before commit
-6e82452), where it passed every chain and failed on the broken copy. It
-has not yet been run on this run's final netlist.
+stages stay off the chains. The scan shift check of ``tests/scan`` passed every chain of this run's
+globally routed netlist and failed on its broken copy (section 5).
 
 The tree builder hung the SRAMs on the nearest register leaf, up to
 135 um away. The following report, at SS with placement parasitics,
@@ -79,3 +77,51 @@ global-route parasitics ended with setup at +0.1 ps and hold within its
 10 ps margin at both corners, after 1,199 more hold buffers. The design
 then held 117,749 standard cells (16,450 um2), 7,200 taps (210 um2) and
 the macros (17,215 um2), which is 54.8% of the L.
+
+5. Checks on the globally routed database
+=========================================
+
+While detailed routing ran, sign-off's checks that need no wires were run
+on the globally routed database (``signoff run --only
+size,gatesim,equiv,placement,macros,grid`` with the database in place of
+the final one), and the scan shift check on its netlist. The following
+lines are from those runs (chains 2 to 5 of the scan report pass alike
+and are left out).
+
+.. code-block:: text
+
+   PASS  size         91328 cells (at most 1.5e+05), buffers and ties aside; 100000 planned
+   PASS  gatesim      all 12 bench runs on the synthesized and the routed netlist,
+                      from seed1, seed2, seed3 and all ones
+   PASS  equiv        17247 of 17247 registers' next states proved equal to the synthesised netlist
+                      94 of 94 outputs, 1742 of 1742 macro inputs (scan_en = 0)
+   PASS  placement    check_placement clean; taps at most 12.42 um away (at most 30)
+   PASS  macros       no overlap, on grid, LEF, Liberty and models agree
+   OPEN  grid         52806 supply pins are on no net of their kind
+                      (global_connect ties cells that were added late)
+
+       chain    clock   length  latency inverted   random    zeros     ones     0011   result
+           0      clk     2445     2445      yes        0        0        0        0     pass
+           1      clk     2446     2446       no        0        0        0        0     pass
+           6      clk     2446     2446       no        0        0        0        0     pass
+           7     pclk      117      117      yes        0        0        0        0     pass
+   12934 shift cycles, 274 s in all
+   ok    netlist passes
+   ok    broken netlist fails on chains 2 5
+   SCAN PASS
+
+The grid item is a property of this stage: the tree and repair buffers get
+their supply connections in the final report step (``global_connect``),
+which the final database will show. crossings and structure passed on the
+same database (commit 95cb441). The four-state Icarus run passes on the
+RTL (3,302 ``clk`` and 609 ``pclk`` edges, no unknown control output).
+
+6. Freeze proposal
+==================
+
+After global routing the standard cells take 16,450 um2, the taps 210 um2
+and the macros 17,215 um2, 33,875 um2 in all. At 52% over the L, the L
+is 65,144 um2, and with the L at three quarters of a 3:2 box
+(``0.75 * 1.5 * H^2``) the box is about 361.0 x 240.6 um, against the
+351.5 x 234.4 um of this run. Detailed routing adds no cells but antenna
+diodes, so the figure is expected to stand.

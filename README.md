@@ -61,14 +61,17 @@ macro and pin placement, power grid and scan flip-flop swap as scripts;
 placement at 926 ps within the trial bound (no failing endpoint at SS);
 scan stitching by location (seven `clk` chains and one `pclk` chain) and
 the scan shift check; the clock-tree scripts; global routing without
-overflow; the crossing schemes and structure allowances (both checks pass
-on run 3's globally routed database).
+overflow. On run 3's globally routed database, sign-off's size, gatesim
+(every bench run on the synthesized and the routed netlist), equiv,
+placement, macros, crossings and structure checks pass, and the scan shift
+check passes every chain (and fails on its broken copy). The four-state
+Icarus run passes on the RTL.
 
 Open: detailed routing, the GDS and a full sign-off run in both modes
 (the checks that need them are listed in `signoff/pending`); IR drop;
 register clock skew of 153.6 ps, which makes most of the hold buffers on
-the scan shift paths (run 4); the scan shift check and the four-state run
-on the final netlist. Two mutants survive within the bars, and both are
+the scan shift paths (run 4). The `rtl` check has not finished on any
+netlist yet. Two mutants survive within the bars, and both are
 held to be equivalent: bit 6 of a weight-table index sum, which with 32
 entries is a sample bit below the index, and the `req_new` condition of
 the register crossing's write-data capture, whose data is already stable.
@@ -88,6 +91,8 @@ OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3.
 | `make place` | Synthesis, floorplan and placement in `build/hdr_engine` |
 | `make cts`, `make route`, `make final` | Clock tree, routing, and fill, final report and GDS (with the withdrawn-shape check on every view) |
 | `make scan` | Scan shift through every chain of the final netlist, and the same on a broken copy that must fail |
+| `make final-checks` | Floorplan targets and utilization over the L, Vt mix, and clock insertion delay and skew over every register and SRAM clock pin, on the final database |
+| `make xcheck` | Four-state Icarus run from reset: no control output unknown |
 | `make signoff` | Every sign-off check |
 
 `build/` may be a link to a folder outside the checkout.
