@@ -70,8 +70,10 @@ Icarus run passes on the RTL.
 Open: detailed routing, the GDS and a full sign-off run in both modes
 (the checks that need them are listed in `signoff/pending`); IR drop;
 register clock skew of 153.6 ps, which makes most of the hold buffers on
-the scan shift paths (run 4). The `rtl` check has not finished on any
-netlist yet. Two mutants survive within the bars, and both are
+the scan shift paths (run 4). On the globally routed netlist the `rtl`
+check leaves 1,970 registers open, most behind registers that synthesis
+merged, and reports one divider register as different
+(`runs/run3_full_pass.rst`). Two mutants survive within the bars, and both are
 held to be equivalent: bit 6 of a weight-table index sum, which with 32
 entries is a sample bit below the index, and the `req_new` condition of
 the register crossing's write-data capture, whose data is already stable.
