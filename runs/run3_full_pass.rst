@@ -51,7 +51,7 @@ netlist holds.
 Seven ``clk`` chains of 2,445 or 2,446 flip-flops and one ``pclk`` chain
 of 117 were stitched after global placement. The three synchronizer first
 stages stay off the chains. The scan shift check of ``tests/scan`` passed every chain of this run's
-globally routed netlist and failed on its broken copy (section 5).
+globally routed netlist and failed on its broken copy (section 6).
 
 The tree builder hung the SRAMs on the nearest register leaf, up to
 135 um away. The following report, at SS with placement parasitics,
@@ -78,7 +78,26 @@ global-route parasitics ended with setup at +0.1 ps and hold within its
 then held 117,749 standard cells (16,450 um2), 7,200 taps (210 um2) and
 the macros (17,215 um2), which is 54.8% of the L.
 
-5. Checks on the globally routed database
+5. Detailed routing
+===================
+
+Detailed routing started at 03:27 on 8 threads and had not finished when
+this record was written. The router's violation counts after each
+iteration were as follows.
+
+=========  ==========  ==========
+Iteration  Violations  Duration
+=========  ==========  ==========
+0          31,015      about 55 min
+1          3,173       about 45 min
+2          1,893       about 25 min
+3          428 at 90%  running
+=========  ==========  ==========
+
+Fill, the final report, the GDS, ``make final-checks`` and the full
+sign-off run follow from this database, and none of them has run yet.
+
+6. Checks on the globally routed database
 =========================================
 
 While detailed routing ran, sign-off's checks that need no wires were run
@@ -136,7 +155,7 @@ which the final database will show. crossings and structure passed on the
 same database (commit 95cb441). The four-state Icarus run passes on the
 RTL (3,302 ``clk`` and 609 ``pclk`` edges, no unknown control output).
 
-6. Freeze proposal
+7. Freeze proposal
 ==================
 
 After global routing the standard cells take 16,450 um2, the taps 210 um2

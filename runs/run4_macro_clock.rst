@@ -2,9 +2,9 @@
 .. run4_macro_clock.rst     SRAM clock pins at leaf depth
 .. ==========================================================================
 
-===================================
+====================================
 Run 4: SRAM clock pins at leaf depth
-===================================
+====================================
 
 Run 4 started from run 3's placed database and ran the clock tree and
 global routing again with the ``cts_post.tcl`` of commit 31fc166 (4 and

@@ -19,6 +19,8 @@ Run    Stage reached        WNS ps  TNS ns      Hold ps   Overflow   DRC       C
 3      detailed placement   0.0     0.00        -9.6      0          not run   95,289   run3_full_pass.rst
 3      clock tree           +0.1    0.00        -92.0     n/a        not run   116,947  run3_full_pass.rst
 3      global route         +0.1    0.00        met       0          not run   117,749  run3_full_pass.rst
+3      detailed route       n/a     n/a         n/a       n/a        428 (3rd  117,749  run3_full_pass.rst
+                                                                     pass)
 4      clock tree           +3.4    0.00        -61.6     n/a        not run   n/a      run4_macro_clock.rst
 4      global route         +0.3    0.00        met       0          not run   n/a      run4_macro_clock.rst
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================

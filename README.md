@@ -23,8 +23,10 @@ The block is **not signed off**. The RTL, the reference model and the
 testbench are complete at full size, and all twelve bench runs pass, with
 coverage and mutants within their bars. Run 3 took the RTL of commit
 6e82452 through scan stitching, the clock tree and global routing at
-926 ps with setup and hold met in the flow's own timing, and is in
-detailed routing. The GDS and the full sign-off run are not done yet.
+926 ps with setup and hold met in the flow's own timing. Its detailed
+routing was in its third pass (428 violations, from 31,015 after the
+first) at the last update. The GDS and the full sign-off run are not
+done yet.
 
 The following table gives each target against its measured result.
 Bench and mutant figures come from commit d587b78 (`signoff run --only
