@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(shell python3 flow/scripts/design_files.py $(CURDIR))
 
-.PHONY: synth floorplan place cts route final final-checks scan report-placed layout-image flow-checks ci-place flow-tests
+.PHONY: synth floorplan place cts route pdn-relay final final-checks scan report-placed layout-image flow-checks ci-place flow-tests
 
 # ==========================================================================
 # Stages, for a work folder $(1)
@@ -65,6 +65,18 @@ cts: place
 
 route: cts
 	$(ORFS) WORK_HOME=$(FLOW_WORK) route
+
+# Supply grid laid again on a globally routed database from an older
+# pdn.tcl (vias only), into a new work folder RELAY_WORK, which then routes
+RELAY_WORK ?= $(CURDIR)/build/relay
+pdn-relay:
+	mkdir -p $(RELAY_WORK)/$(STAGE_DIR) $(RELAY_WORK)/logs
+	cp -a $(FLOW_WORK)/$(STAGE_DIR)/. $(RELAY_WORK)/$(STAGE_DIR)/
+	cp -a $(FLOW_WORK)/macros.mk $(FLOW_WORK)/outline.mk $(FLOW_WORK)/outline.json $(RELAY_WORK)/
+	set -o pipefail; FLOW_DIR=$(CURDIR)/flow RELAY_IN=$(FLOW_WORK)/$(STAGE_DIR)/5_1_grt.odb \
+		RELAY_OUT=$(RELAY_WORK)/$(STAGE_DIR)/5_1_grt.odb \
+		$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/pdn_relay.tcl \
+		| tee $(RELAY_WORK)/logs/pdn_relay.log
 
 # Fill, final report and the GDS
 final: route

@@ -27,7 +27,10 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width 0.4 -spacing 0.4 -pitch 10.8 -offset 5.4
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+# At the default pitch the stack's V6 cuts stand 34 nm apart, below the
+# deck's 45 nm (V6 spacing), and its V8 cuts 57 nm apart, which the GDS wire
+# check rejects. A pitch of 0.114 um on every cut of the stack clears both.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
 
 # ==========================================================================
 # Macro grids
@@ -43,7 +46,8 @@ add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -of
 add_pdn_stripe -grid macros -layer M8 -width 0.4 -spacing 0.4 -pitch 5.4 -offset 1.0
 
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8}
+# Same V6 spacing as in the core stack
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114
 
 # Vias between M8 and M9 at the default pitch break the GDS wire check
 add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
