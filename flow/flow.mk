@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(shell python3 flow/scripts/design_files.py $(CURDIR))
 
-.PHONY: synth floorplan place cts route pdn-relay final final-checks scan report-placed layout-image flow-checks ci-place flow-tests
+.PHONY: synth floorplan place cts route pdn-relay final withdrawn-check final-checks scan report-placed layout-image flow-checks ci-place flow-tests
 
 # ==========================================================================
 # Stages, for a work folder $(1)
@@ -81,9 +81,13 @@ pdn-relay:
 # Fill, final report and the GDS
 final: route
 	$(ORFS) WORK_HOME=$(FLOW_WORK) finish
+	$(MAKE) --no-print-directory withdrawn-check FLOW_WORK=$(FLOW_WORK)
+
+# No view of the final design names the withdrawn shape
+withdrawn-check:
 	$(KIT_PYTHON) flow/scripts/check_withdrawn_shape.py --withdrawn $(WITHDRAWN) $(FLOW_WORK)/macros.mk \
 		$(FLOW_WORK)/$(STAGE_DIR)/1_2_yosys.v $(FLOW_WORK)/$(STAGE_DIR)/6_final.odb \
-		$(FLOW_WORK)/$(STAGE_DIR)/6_final.v $(FLOW_WORK)/$(STAGE_DIR)/6_final.gds
+		$(FLOW_WORK)/$(STAGE_DIR)/6_final.def $(FLOW_WORK)/$(STAGE_DIR)/6_final.v $(FLOW_WORK)/$(STAGE_DIR)/6_final.gds
 
 # ==========================================================================
 # Checks of the placed design
