@@ -110,3 +110,11 @@ export HOLD_SLACK_MARGIN      = 10
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Detailed routing reached 18 violations by its sixth pass at 8 threads,
+# and then ran out of the machine's 47 GB in its stubborn-tile passes
+# (33 to 46 GB). It stops after seven passes, and what is left is judged
+# at sign-off. Antenna repair after it would rerun the router, so antennas
+# are repaired at global routing alone.
+export DETAILED_ROUTE_END_ITERATION = 7
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
