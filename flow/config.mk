@@ -54,9 +54,10 @@ export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =
 export ABC_AREA           = 0
 
-# The pose unit's program ROM (128 words of 44 bits) is read as a memory
-# and then mapped to logic, so the flip-flop memory guard is raised past it.
-export SYNTH_MEMORY_MAX_BITS = 6144
+# Register arrays and the pose unit's program ROM are mapped to flip-flops
+# and logic as the RTL is read, one word per element, so that each register
+# keeps the name that the rtl check pairs it by
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/scripts/synth_names.tcl
 
 # ==========================================================================
 # Floorplan

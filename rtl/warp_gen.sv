@@ -91,7 +91,7 @@ module warp_gen (
   // ------------------------------------------------------------------------
 
   logic        frame_setup;
-  logic [11:0] image_imax;
+  logic [11:5] image_imax;
   logic [10:0] image_vmax;
   logic [11:0] image_vlimit;
   logic [11:0] rows_last;
@@ -105,9 +105,11 @@ module warp_gen (
       frame_setup <= frame_start;
   end
 
+  // image_imax holds bits 11:5 of 96 STRIPES - 2, whose bits 4:0 are
+  // always 11110
   always_ff @(posedge clk) begin
     if (frame_setup) begin
-      image_imax   <= {1'b0, cfg_stripes, 6'd0} + {2'b00, cfg_stripes, 5'd0} - 12'd2;
+      image_imax   <= {1'b0, cfg_stripes, 1'b0} + {2'b00, cfg_stripes} - 7'd1;
       image_vmax   <= cfg_rows[11:1] - 11'd2;
       image_vlimit <= {1'b0, cfg_rows[11:1]} - 12'd1;
       rows_last    <= cfg_rows - 12'd1;
@@ -184,7 +186,7 @@ module warp_gen (
   logic [11:0] engine_row;
   logic [13:0] engine_x;
   logic [13:0] engine_y;
-  logic [11:0] engine_base_half;
+  logic [11:5] engine_base_half;
 
   assign engine_start = engine_live && !engine_busy && held_full && !pending_full && !frame_setup;
 
@@ -205,21 +207,24 @@ module warp_gen (
   end
 
   // X is the centred column of knot 0 (192k - 2 - CX) and Y the centred
-  // row. The stripe base column 192k - 32 is kept halved.
+  // row. The stripe base column 192k - 32 is kept halved (96k - 16), and
+  // only its bits 11:5 are registered, because bits 4:0 are always 10000.
+  // Synthesis removes a flip-flop that holds a constant, and the rtl check
+  // then finds no partner for it.
   always_ff @(posedge clk) begin
     if (frame_setup) begin
       engine_stripe    <= 5'd0;
       engine_row       <= 12'd0;
       engine_x         <= -14'd2 - {2'b00, cfg_cx};
       engine_y         <= -{2'b00, cfg_cy};
-      engine_base_half <= -12'd16;
+      engine_base_half <= -7'd1;
     end else if (range_write) begin
       if (engine_row == rows_last) begin
         engine_stripe    <= engine_stripe + 5'd1;
         engine_row       <= 12'd0;
         engine_x         <= engine_x + 14'd192;
         engine_y         <= -{2'b00, cfg_cy};
-        engine_base_half <= engine_base_half + 12'd96;
+        engine_base_half <= engine_base_half + 7'd3;
       end else begin
         engine_row       <= engine_row + 12'd1;
         engine_y         <= engine_y + 14'd1;
@@ -664,7 +669,7 @@ module warp_gen (
   wire  [6:0][24:0] pending_du;
   wire  [6:0][24:0] pending_dv;
   logic             pending_py;
-  logic [11:0]      pending_base_half;
+  logic [11:5]      pending_base_half;
   logic             first_clk;
 
   clock_gate u_first_gate (

@@ -19,10 +19,11 @@ module warp_stepper (
   input  logic [6:0][24:0] next_du,
   input  logic [6:0][24:0] next_dv,
   input  logic             next_py,
-  input  logic [11:0]      next_base_half,
+  input  logic [11:5]      next_base_half,
 
-  // Last plane indices of the image
-  input  logic [11:0]      image_imax,
+  // Last plane indices of the image. Bits 4:0 of the base half are always
+  // 10000 and those of image_imax 11110, so only bits 11:5 are sent.
+  input  logic [11:5]      image_imax,
   input  logic [10:0]      image_vmax,
   input  logic [11:0]      image_vlimit,
 
@@ -83,9 +84,9 @@ module warp_stepper (
   logic [6:1][24:0] active_du;
   logic [6:1][24:0] active_dv;
   logic             active_py;
-  logic [11:0]      active_base_half;
-  logic [12:0]      left_half;
-  logic [12:0]      right_half;
+  logic [11:5]      active_base_half;
+  logic [12:5]      left_half;
+  logic [12:5]      right_half;
   logic [12:0]      high_limit;
   logic [11:0]      low_limit;
   logic [4:0]       high_slot;
@@ -109,13 +110,14 @@ module warp_stepper (
   // win_lo only in a window of three rows or fewer, which high_below_low
   // marks for the low clamp that follows. The window clamps of the first
   // and last plane rows of the image are settled here once per row, so the
-  // transport stage only selects them.
+  // transport stage only selects them. The base half negates to the
+  // inverse of its bits 11:5, because bits 4:0 are 10000.
   always_ff @(posedge row_clk) begin
     active_du        <= next_du[6:1];
     active_dv        <= next_dv[6:1];
     active_py        <= next_py;
     active_base_half <= next_base_half;
-    left_half        <= -{next_base_half[11], next_base_half};
+    left_half        <= ~{next_base_half[11], next_base_half};
     right_half       <= {1'b0, image_imax} - {next_base_half[11], next_base_half};
     high_limit       <= {1'b0, win_hi} - 13'd2;
     low_limit        <= win_lo;
@@ -179,7 +181,7 @@ module warp_stepper (
 
   assign px       = position[0];
   assign u_plane  = accumulator_u[28:5] - {13'd0, px, 10'd0};
-  assign u_stripe = {accumulator_u[28], accumulator_u[28:5]} - {{2{active_base_half[11]}}, active_base_half, px, 10'd0};
+  assign u_stripe = {accumulator_u[28], accumulator_u[28:5]} - {{2{active_base_half[11]}}, active_base_half, 5'b10000, px, 10'd0};
   assign v_plane  = accumulator_v[28:5];
   assign v_row    = {1'b0, v_plane[21:11], active_py};
 
@@ -202,7 +204,7 @@ module warp_stepper (
     plane_fx    <= u_plane[10:3];
     plane_half  <= u_stripe[24:11];
     plane_left  <= u_plane[23];
-    plane_right <= !u_plane[23] && (u_plane[22:11] > image_imax);
+    plane_right <= !u_plane[23] && (u_plane[22:11] > {image_imax, 5'b11110});
     plane_above <= v_plane[23];
     plane_below <= !v_plane[23] && (v_plane[22:11] > {1'b0, image_vmax});
     plane_slot  <= v_row[4:0];
@@ -229,11 +231,11 @@ module warp_stepper (
 
   always_comb begin
     if (plane_left) begin
-      column_half = {left_half[12], left_half};
+      column_half = {left_half[12], left_half, 5'b10000};
       column_fx   = 8'd0;
       column_far  = 1'b0;
     end else if (plane_right) begin
-      column_half = {right_half[12], right_half};
+      column_half = {right_half[12], right_half, 5'b01110};
       column_fx   = 8'd0;
       column_far  = 1'b1;
     end else begin
