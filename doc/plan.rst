@@ -68,12 +68,20 @@ per-lane registers of the stripe writer and the read address decode into
 the SRAMs, and from the SRAMs into the window registers. The SRAMs are
 therefore clocked at leaf depth, like those registers. They leave the
 clock net while the tree is built, because the builder would give them a
-tree of their own (clocked well ahead of the registers), and each then
-gets a copy of the leaf buffer nearest its clock pin, on that buffer's
-input net (``flow/scripts/cts_pre.tcl`` and ``cts_post.tcl``). Clock wires
-are estimated as M5 (19 ohm/um against the platform's 51). Once the tree
-is built the constraints are read again, since port budgets count from
-its mean arrival, and setup (SS) and hold (SS and FF, 10 ps margin) are
+tree of their own (clocked well ahead of the registers). Each then gets
+its own branch of the register tree, one buffer shorter than the nearest
+leaf path because its 25 fF clock pin slows the last buffer, with a
+buffer every 45 um (``flow/scripts/cts_pre.tcl`` and
+``cts_macro_clock.tcl``). The builder also balances the clock gates'
+tree against the register tree only from its own estimate, so each gated
+branch is moved or delayed by measured arrival at SS until its registers'
+mean is within 14 ps of the ungated registers' (``cts_balance.tcl``).
+The scan chains are then reordered so that each takes the flip-flops of
+one leaf together (``cts_scan_order.tcl``), because a shift path between
+leaves fails hold by the derated unshared clock path. Clock wires are
+estimated as M5 (19 ohm/um against the platform's 51). Once the tree is
+built the constraints are read again, since port budgets count from its
+mean arrival, and setup (SS) and hold (SS and FF, 10 ps margin) are
 repaired. ``flow/scripts/report_clock_tree.tcl`` gives the insertion
 delay and skew over every register and SRAM clock pin at each corner.
 

@@ -95,8 +95,10 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 # Clock tree
 # ==========================================================================
 
-# The SRAMs leave the clock net while the tree is built and join the
-# nearest register leaf after it. The constraints are read again once the
+# The SRAMs leave the clock net while the tree is built and get a branch of
+# the register tree after it. Clock gates and SRAM branches are then
+# balanced to the ungated registers by measured arrival, and the scan
+# chains are reordered by leaf. The constraints are read again once the
 # tree exists, because port budgets count from its mean arrival, and only
 # then is timing repaired (setup at SS, hold at SS and FF).
 export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts_pre.tcl

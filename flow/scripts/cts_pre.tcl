@@ -4,8 +4,8 @@
 
 # The tree builder gives the SRAMs a macro tree of their own, which clocks
 # them well ahead of the registers that feed their 50 ps hold checks. Their
-# clock pins therefore leave the net here, and cts_post.tcl hangs each one
-# on the nearest leaf of the register tree.
+# clock pins therefore leave the net here, and cts_macro_clock.tcl gives
+# each one a branch of the register tree.
 
 set block [ord::get_db_block]
 set ::macro_clock_pins {}

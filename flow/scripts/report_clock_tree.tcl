@@ -59,37 +59,89 @@ proc sink_latency {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
+proc mean_of {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  expr {$total / [llength $values]}
+}
+
 proc summary {label latencies} {
   if {[llength $latencies] == 0} {
     error "report_clock_tree: no $label"
   }
   set sorted [lsort -real $latencies]
-  set total 0.0
-  foreach value $sorted {
-    set total [expr {$total + $value}]
-  }
-  set mean [expr {$total / [llength $sorted]}]
+  set mean [mean_of $sorted]
   puts [format "%-24s %6d sinks  min %7.1f  mean %7.1f  max %7.1f  skew %6.1f ps" $label \
     [llength $sorted] [lindex $sorted 0] $mean [lindex $sorted end] \
     [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
   return $mean
 }
 
+# The clock gate that a sink's clock passes on the way from the port, or
+# none. The answer is kept per net.
+proc gate_of {net} {
+  set key [$net getName]
+  if {![info exists ::gate_of_net($key)]} {
+    set gate ""
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver != "NULL"} {
+      set master [[$driver getMaster] getName]
+      if {[string match {ICG*} $master]} {
+        set gate [$driver getName]
+      } elseif {[string match {BUF*} $master] || [string match {INV*} $master]} {
+        set gate [gate_of [[$driver findITerm A] getNet]]
+      }
+    }
+    set ::gate_of_net($key) $gate
+  }
+  return $::gate_of_net($key)
+}
+
 foreach clock {clk pclk} {
   set register_latencies {}
+  set gated_latencies {}
+  set ungated_latencies {}
   set macro_latencies {}
+  set by_gate [dict create]
   foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "direction == input"] {
     if {![get_property $pin is_clock]} {
       continue
     }
+    set latency [sink_latency $pin]
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      lappend macro_latencies [sink_latency $pin]
+      lappend macro_latencies $latency
+      continue
+    }
+    lappend register_latencies $latency
+    set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {$gate != ""} {
+      lappend gated_latencies $latency
+      dict lappend by_gate $gate $latency
     } else {
-      lappend register_latencies [sink_latency $pin]
+      lappend ungated_latencies $latency
     }
   }
   puts "corner $corner, clock $clock"
   set register_mean [summary "  registers" $register_latencies]
+  if {[llength $gated_latencies] > 0} {
+    set ungated_mean [summary "    on the root tree" $ungated_latencies]
+    set gated_mean [summary "    behind clock gates" $gated_latencies]
+    set gate_offsets {}
+    dict for {gate latencies} $by_gate {
+      lappend gate_offsets [expr {[mean_of $latencies] - $ungated_mean}]
+    }
+    set gate_offsets [lsort -real $gate_offsets]
+    puts [format "  gated against ungated: %+.1f ps, gate means %+.1f to %+.1f ps over %d gates" \
+      [expr {$gated_mean - $ungated_mean}] [lindex $gate_offsets 0] [lindex $gate_offsets end] \
+      [llength $gate_offsets]]
+  }
   if {[llength $macro_latencies] > 0} {
     set macro_mean [summary "  macro clock pins" $macro_latencies]
     summary "  all sinks" [concat $register_latencies $macro_latencies]
