@@ -23,6 +23,8 @@ Run    Stage reached        WNS ps  TNS ns      Hold ps   Overflow   DRC       C
                                                                      pass)
 4      clock tree           +3.4    0.00        -61.6     n/a        not run   n/a      run4_macro_clock.rst
 4      global route         +0.3    0.00        met       0          not run   n/a      run4_macro_clock.rst
+5      detailed route       +11.1   0.00        -4.7      n/a        18        113,084  run5_routed.rst
+6      global route         n/a     n/a         n/a       n/a        not run   n/a      not yet written
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 
 Run 1 used the first integrated RTL with ``WT_ENTRIES`` = 64. Run 2 used
@@ -34,3 +36,9 @@ repeated its clock tree and global route with the SRAM clock change of
 commit 31fc166. After the tree, setup and hold are the flow's own figures
 with propagated clocks after repair, and "met" means within the 10 ps
 hold margin at both corners. A WNS of 0.0 means that no endpoint fails.
+
+Run 5 routed run 4's database with its supply grid laid again (commit
+380cec1), and its figures are the flow's after extraction. Run 6 is a
+rebuild from scratch with the synthesis of commit 7f8de1b and the clock
+tree of commit 7004f4a, and had finished global routing at the last
+update, with no figure read yet.

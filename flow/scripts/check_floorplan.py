@@ -68,6 +68,9 @@ def dump(odb_path, out_path):
             record["macros"].append(entry + [inst.getOrient(), pins])
         elif master.getType() in ("CORE_WELLTAP", "ENDCAP") or master.getName().startswith("TAPCELL"):
             record["taps"].append(entry)
+        elif master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP")):
+            # Filler and decap cells close the rows after routing and hold no logic
+            continue
         else:
             record["cells"].append(entry)
         if re.match(r"(SDF|DFF[HL]QN)", master.getName()):

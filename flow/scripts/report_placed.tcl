@@ -39,7 +39,7 @@ estimate_parasitics -placement
 # ==========================================================================
 
 set block [ord::get_db_block]
-set counts [dict create total 0 slvt 0 taps 0 macros 0 flops 0]
+set counts [dict create total 0 slvt 0 taps 0 macros 0 flops 0 fill 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -47,6 +47,9 @@ foreach inst [$block getInsts] {
     dict incr counts macros
   } elseif {[string match TAPCELL* $name]} {
     dict incr counts taps
+  } elseif {[string match FILLER* $name] || [string match DECAP* $name]} {
+    # Row fill after routing holds no logic
+    dict incr counts fill
   } else {
     dict incr counts total
     if {[string match *_SL $name]} {
@@ -57,8 +60,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts [format "cells      %d placed standard cells, %d taps and end caps, %d macros" \
-  [dict get $counts total] [dict get $counts taps] [dict get $counts macros]]
+puts [format "cells      %d placed standard cells, %d taps and end caps, %d fill, %d macros" \
+  [dict get $counts total] [dict get $counts taps] [dict get $counts fill] [dict get $counts macros]]
 puts [format "flops      %d" [dict get $counts flops]]
 puts [format "slvt       %.1f%% of standard cells" [expr {100.0 * [dict get $counts slvt] / [dict get $counts total]}]]
 
