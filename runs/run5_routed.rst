@@ -74,3 +74,75 @@ as the Vt report does.
 
 The macros are written into the GDS as empty cells, because the
 fakeram views have no layout (``GDS_ALLOW_EMPTY``).
+
+3. Sign-off
+===========
+
+Sign-off was run on run 5's final database by group, each with its own
+``--out``, from a checkout of commit 724e39a: timing, layout, decks,
+logic, and gatesim with rtl, power and IR. A full run in one call was not
+made, and checks still running at this landing have no result here. The
+following table gives what had finished. A check marked "pass" failed
+only through a pending row that it no longer needs, and that row is now
+removed.
+
+===========  ======================  =====================================
+Check        Result                  Figure
+===========  ======================  =====================================
+size         pass
+structure    pass                    3 listed constant outputs, 31 unread
+                                     inputs
+crossings    pass
+equiv        pass                    compared with scan_en = 0
+placement    pass
+grid         pass
+antenna      pass                    the kit has no antenna rules
+electrical   pass                    neither Liberty nor the SDC limits
+                                     fanout
+parasitics   pass
+corners      pass                    one set of RC rules for both corners
+slack        open, 40 of 42 items    hold at FF, func and shift
+lvs          open, 6 of 7 items      one short
+clocks, sdc, not finished
+constrained,
+exceptions,
+routing,
+macros, drc,
+gatesim,
+rtl, power,
+ir
+===========  ======================  =====================================
+
+The failing lines read:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.004166 ns (at least 0), u_warp_gen_1.rng_lo[10]$_SDFFCE_PP0P_/QN
+        to u_bilinear_1.smp[12]$_DFF_P_/SI; 3 of 36297 endpoints miss, by 0.007373 ns in all
+   fail hold/shift/FF: -0.004166 ns (at least 0), (same path)
+   fail shorts: 1 shorts: VSS to _057519_ to _057712_ to _077211_
+
+The hold misses are scan shift paths that the tree stage's repair left
+within its 10 ps margin and routing made worse. The short lies where
+detailed routing stopped with violations. Both call for an ECO round on
+the routed database.
+
+4. Project checks
+=================
+
+The scan shift simulation (``make scan``) passed all eight chains of the
+final netlist (12,934 shift cycles) and failed on the broken copy on
+chains 2 and 5. The withdrawn-shape check passed on the macro list,
+both netlists, the DEF, the database and the GDS. The floorplan check
+passes with 54.27% over the L. The clock tree report was started on the
+final database with the extracted parasitics and is not quoted here.
+
+5. Freeze proposal
+==================
+
+The area without fill is 33,534.2 um2. At 52% over the L it needs an L of
+64,488.8 um2, and since the L is three quarters of a W x H rectangle with
+W = 1.5 H, H = sqrt(64,488.8 / 1.125) = 239.4 um and W = 359.1 um
+(run 5 used 351.5 x 234.4 um at 54.27%). RTL freeze is proposed at the
+RTL of commit 7f8de1b, which differs from run 5's only by the warp
+generator's constant low bits.
