@@ -25,9 +25,11 @@ placement of run 3 and the clock tree of commit 31fc166, with the supply
 grid laid again by commit 380cec1, routed and streamed with the flow of
 commit 724e39a. Detailed routing stopped after seven passes with 18
 violations. Its sign-off was run group by group at this landing. The
-logic, placement, grid, antenna and scan checks pass, LVS finds one short
-where routing left its violations, and the timing, DRC, routing, macro,
-gatesim and power checks had not finished when this landing was made, so
+logic, placement, grid, antenna, electrical, parasitics, corners and scan
+checks pass. Sign-off setup is met, hold at FF misses by 4.2 ps on 3 of
+36,297 endpoints (scan shift paths), and LVS finds one short where routing
+left its violations. The clocks, SDC, DRC, routing, macro, gatesim and
+power checks had not finished when this landing was made, so
 there is no full sign-off run and no `runs/signoff.csv` yet
 (`signoff/pending` lists each open check).
 
@@ -41,8 +43,8 @@ Bench and mutant figures come from commit d587b78 and coverage from
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | +11.13 ps (flow timing, extracted) | run 5 | sign-off timing not finished |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | 4 endpoints, worst -4.73 ps (flow timing) | run 5 | open |
+| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | met at sign-off; +11.13 ps in flow timing | run 5 | met |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | -4.2 ps at FF on 3 of 36,297 endpoints (sign-off, func and shift) | run 5 | open |
 | Sample latency | <= 6 cycles | 6 cycles, every alignment | bench `align`, d587b78 | met |
 | Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | bench `workload`, d587b78 | met |
 | Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 10,080,345 (from the band and a stripe start of 771 cycles) | bench `workload`, d587b78 | met |
@@ -72,7 +74,7 @@ from make. On run 5's final database sign-off's size, structure,
 crossings, equiv, placement, grid and antenna checks pass.
 
 Open: 18 detailed-routing violations and the LVS short beside them; hold
-(4 endpoints to -4.73 ps in flow timing); the sign-off checks that had
+(3 endpoints to -4.2 ps at FF); the sign-off checks that had
 not finished (timing, DRC, routing, macros, gatesim, power and IR); the
 `rtl` check, which needs a routed run of the new synthesis (run 6); a
 full sign-off run and `runs/signoff.csv`. Two mutants survive within the
