@@ -81,8 +81,7 @@ fakeram views have no layout (``GDS_ALLOW_EMPTY``).
 Sign-off was run on run 5's final database by group, each with its own
 ``--out``, from a checkout of commit 724e39a: timing, layout, decks,
 logic, and gatesim with rtl, power and IR. A full run in one call was not
-made, and checks still running at this landing have no result here. The
-following table gives what had finished. A check marked "pass" failed
+made. The following table gives every group's result. A check marked "pass" failed
 only through a pending row that it no longer needs, and that row is now
 removed.
 
@@ -95,22 +94,25 @@ structure    pass                    3 listed constant outputs, 31 unread
 crossings    pass
 equiv        pass                    compared with scan_en = 0
 placement    pass
+macros       pass
 grid         pass
 antenna      pass                    the kit has no antenna rules
-electrical   pass                    neither Liberty nor the SDC limits
-                                     fanout
+electrical   pass
 parasitics   pass
 corners      pass                    one set of RC rules for both corners
-slack        open, 40 of 42 items    hold at FF, func and shift
+sdc          pass
+constrained  pass
+exceptions   pass
+gatesim      pass
+power        pass                    120.44 mW
+drc          pass                    173 of 864 windows; SRAMs as black
+                                     boxes
+slack        open, 40 of 42 items    setup +11.1 ps; hold -4.2 ps at FF
+clocks       open, 14 of 16 items    clock slew at TT 90.6 ps on 2 pins
+routing      open, 4 of 8 items      18 violations
+ir           open, 1 of 2 items      VSS 2.015%
 lvs          open, 6 of 7 items      one short
-clocks, sdc, not finished
-constrained,
-exceptions,
-routing,
-macros, drc,
-gatesim,
-rtl, power,
-ir
+rtl          open, 4 of 6 items      1,970 registers, 80 SRAM inputs
 ===========  ======================  =====================================
 
 The failing lines read:
@@ -121,6 +123,9 @@ The failing lines read:
         to u_bilinear_1.smp[12]$_DFF_P_/SI; 3 of 36297 endpoints miss, by 0.007373 ns in all
    fail hold/shift/FF: -0.004166 ns (at least 0), (same path)
    fail shorts: 1 shorts: VSS to _057519_ to _057712_ to _077211_
+   fail rules/Short/M3: 5 ... VSS and _057519_ at 286.173 25.920 um ...
+   fail drop/VSS: 2.015 % (at most 2), 14.1 mV at clkbuf_6_25__f_clk_regs
+   fail slew/func/TT: 90.561 ps (at most 60), u_bilinear_0.horiz_top_low[5]$_DFF_P_/CLK
 
 The hold misses are scan shift paths that the tree stage's repair left
 within its 10 ps margin and routing made worse. The short lies where

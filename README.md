@@ -25,12 +25,13 @@ placement of run 3 and the clock tree of commit 31fc166, with the supply
 grid laid again by commit 380cec1, routed and streamed with the flow of
 commit 724e39a. Detailed routing stopped after seven passes with 18
 violations. Its sign-off was run group by group at this landing. The
-logic, placement, grid, antenna, electrical, parasitics, corners and scan
-checks pass. Sign-off setup is met, hold at FF misses by 4.2 ps on 3 of
-36,297 endpoints (scan shift paths), and LVS finds one short where routing
-left its violations. The clocks, SDC, DRC, routing, macro, gatesim and
-power checks had not finished when this landing was made, so
-there is no full sign-off run and no `runs/signoff.csv` yet
+logic, placement, macros, grid, antenna, timing-constraint, gatesim,
+power, DRC and scan checks pass. Setup is met at sign-off. Hold at FF
+misses by 4.2 ps on 3 of 36,297 endpoints (scan shift paths), two clock
+pins exceed the 60 ps slew limit at TT (90.6 ps), the VSS drop is 2.015%
+against 2%, routing keeps 18 violations with the LVS short among them,
+and the `rtl` check fails on run 5's older synthesis. No full run in one
+call has been made, so there is no `runs/signoff.csv` yet
 (`signoff/pending` lists each open check).
 
 Commits 7f8de1b and 7004f4a change synthesis (register names for the
@@ -49,7 +50,7 @@ Bench and mutant figures come from commit d587b78 and coverage from
 | Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | bench `workload`, d587b78 | met |
 | Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 10,080,345 (from the band and a stripe start of 771 cycles) | bench `workload`, d587b78 | met |
 | SLVT share of cells | <= 28% | 5.5% (6,274 of 113,084 logic cells) | run 5 | met |
-| Static IR drop per rail | <= 2% | flow: 23.1 mV VDD, 29.0 mV VSS worst; sign-off not finished | run 5 | open |
+| Static IR drop per rail | <= 2% | VSS 2.015% (14.1 mV), VDD within; 120.44 mW | run 5 sign-off | open |
 | fakeram7_256x256 anywhere | none | absent from macro list, netlists, DEF, database and GDS | run 5 | met |
 | Utilization over the L | 52% (within 3 points) | 54.27% (33,534.2 um2 without fill over 61,790 um2) | run 5 | met |
 | Synthesized cells | 50,000 planned, 100,000 locked bound | 97,252; 96,817 with commit 7f8de1b | run 3, synthesis trials | within bound |
@@ -74,8 +75,7 @@ from make. On run 5's final database sign-off's size, structure,
 crossings, equiv, placement, grid and antenna checks pass.
 
 Open: 18 detailed-routing violations and the LVS short beside them; hold
-(3 endpoints to -4.2 ps at FF); the sign-off checks that had
-not finished (timing, DRC, routing, macros, gatesim, power and IR); the
+(3 endpoints to -4.2 ps at FF); clock pin slew on 2 pins; the VSS drop (2.015%); the
 `rtl` check, which needs a routed run of the new synthesis (run 6); a
 full sign-off run and `runs/signoff.csv`. Two mutants survive within the
 bars, and both are held to be equivalent: bit 6 of a weight-table index
