@@ -26,7 +26,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 RTL_FILES = $(shell python3 flow/scripts/design_files.py $(CURDIR))
 
-.PHONY: synth floorplan place cts route pdn-relay final withdrawn-check final-checks scan report-placed layout-image flow-checks ci-place flow-tests
+.PHONY: synth floorplan place cts route pdn-relay final withdrawn-check final-checks scan report-placed layout-image flow-checks ci-place flow-tests eco grid-drop
 
 # ==========================================================================
 # Stages, for a work folder $(1)
@@ -175,3 +175,46 @@ ci-place:
 
 flow-tests:
 	bash tests/flow/run_checks.sh
+
+# ==========================================================================
+# ECO round on the routed database
+# ==========================================================================
+
+# One round of flow/scripts/eco.tcl on FLOW_WORK's routed, filled database,
+# in a work folder of its own (ECO_WORK), then the flow's final report and
+# GDS there. ECO_ROUTE=0 is a trial that stops before routing. The round's
+# database exists only if the script ran to its end.
+ECO_WORK        ?= $(CURDIR)/build/eco
+ECO_HOLD_MARGIN ?= 5
+ECO_ROUTE       ?= 1
+eco:
+	rm -rf $(ECO_WORK)
+	mkdir -p $(ECO_WORK)/$(STAGE_DIR) $(ECO_WORK)/logs
+	cp -a $(FLOW_WORK)/macros.mk $(FLOW_WORK)/outline.mk $(FLOW_WORK)/outline.json $(ECO_WORK)/
+	cd $(FLOW_WORK)/$(STAGE_DIR) && cp -a 1_2_yosys.v clock_period.txt \
+		scan_chains.txt 5_route.sdc $(ECO_WORK)/$(STAGE_DIR)/
+	cp -a $(FLOW_WORK)/$(STAGE_DIR)/6_1_fill.odb $(ECO_WORK)/$(STAGE_DIR)/6_0_eco_in.odb
+	cp -a $(FLOW_WORK)/$(STAGE_DIR)/6_1_fill.sdc $(ECO_WORK)/$(STAGE_DIR)/6_0_eco_in.sdc
+	$(ORFS) WORK_HOME=$(ECO_WORK) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE) \
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	if [ "$(ECO_ROUTE)" = 1 ]; then \
+		test -s $(ECO_WORK)/$(STAGE_DIR)/6_1_fill.odb || { echo "eco: no database written"; exit 1; }; \
+		$(ORFS) WORK_HOME=$(ECO_WORK) do-6_final.sdc do-6_report do-gds && \
+		$(MAKE) --no-print-directory withdrawn-check FLOW_WORK=$(ECO_WORK); \
+	fi
+
+# Static drop of GRID_DB's grid (GRID_RELAY=1: laid again from pdn.tcl,
+# GRID_M9_OFFSET fixing the M9 offset), in GRID_WORK
+GRID_WORK      ?= $(CURDIR)/build/grid
+GRID_RELAY     ?= 0
+GRID_M9_OFFSET ?=
+grid-drop:
+	rm -rf $(GRID_WORK)
+	mkdir -p $(GRID_WORK)/$(STAGE_DIR)
+	cp -a $(FLOW_WORK)/macros.mk $(FLOW_WORK)/outline.mk $(GRID_WORK)/
+	cp -a $(GRID_DB) $(GRID_WORK)/$(STAGE_DIR)/grid_in.odb
+	cp -a $(basename $(GRID_DB)).sdc $(GRID_WORK)/$(STAGE_DIR)/grid_in.sdc
+	$(ORFS) WORK_HOME=$(GRID_WORK) PROJECT_FLOW_DIR=$(CURDIR)/flow GRID_RELAY=$(GRID_RELAY) \
+		GRID_M9_OFFSET=$(GRID_M9_OFFSET) RUN_SCRIPT=$(CURDIR)/flow/scripts/grid_drop.tcl \
+		RUN_LOG_NAME_STEM=grid_drop run
+	test -s $(GRID_WORK)/$(STAGE_DIR)/grid_VSS.csv

@@ -24,7 +24,52 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.4 -spacing 0.4 -pitch 10.8 -offset 5.4
+# A row's rails are fed only through the stacks under the M9 straps of
+# their own net that lie wholly on the row. Where rows end at a macro's
+# halo, a strap pattern fixed at 5.4 um left rails with 8 to 11 um of rail
+# beyond their last stack, fed from one side, and run 5's VSS drop peaked
+# at the end of such a row (14.1 mV at x = 135.4 um). The offset is chosen
+# from the rows, as the one on the 0.054 um grid whose longest such rail
+# end is shortest. ::pdn_m9_offset, where set, takes its place (for
+# comparisons of grids on one database).
+proc pdn_m9_offset {pitch width spacing} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set ends {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend ends [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+  }
+  set ends [lsort -unique $ends]
+  set half [expr {$width / 2.0}]
+  set best {}
+  for {set step 0} {$step * 0.054 < $pitch} {incr step} {
+    set offset [expr {$step * 0.054}]
+    set worst 0.0
+    foreach segment $ends {
+      lassign $segment x0 x1
+      # Centres of the two nets' straps: offset and offset + width + spacing
+      foreach centre [list $offset [expr {$offset + $width + $spacing}]] {
+        set first [expr {$centre + ceil(($x0 + $half - $centre) / $pitch) * $pitch}]
+        set last [expr {$centre + floor(($x1 - $half - $centre) / $pitch) * $pitch}]
+        set end [expr {max($first - $x0, $x1 - $last)}]
+        if {$end > $worst} { set worst $end }
+      }
+    }
+    if {$best eq "" || $worst < [lindex $best 1] - 1e-6} {
+      set best [list $offset $worst]
+    }
+  }
+  puts [format "pdn: M9 offset %.3f um, longest rail end beyond a stack %.2f um, %d row extents" \
+    [lindex $best 0] [lindex $best 1] [llength $ends]]
+  return [lindex $best 0]
+}
+if {[info exists ::pdn_m9_offset]} {
+  set m9_offset $::pdn_m9_offset
+} else {
+  set m9_offset [pdn_m9_offset 10.8 0.4 0.4]
+}
+add_pdn_stripe -grid core -layer M9 -width 0.4 -spacing 0.4 -pitch 10.8 -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 # At the default pitch the stack's V6 cuts stand 34 nm apart, below the
