@@ -195,6 +195,9 @@ eco:
 		scan_chains.txt 5_route.sdc $(ECO_WORK)/$(STAGE_DIR)/
 	cp -a $(FLOW_WORK)/$(STAGE_DIR)/6_1_fill.odb $(ECO_WORK)/$(STAGE_DIR)/6_0_eco_in.odb
 	cp -a $(FLOW_WORK)/$(STAGE_DIR)/6_1_fill.sdc $(ECO_WORK)/$(STAGE_DIR)/6_0_eco_in.sdc
+	$(ORFS) WORK_HOME=$(ECO_WORK) RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco_extract run
+	test -s $(ECO_WORK)/$(STAGE_DIR)/6_0_eco_in.spef
 	$(ORFS) WORK_HOME=$(ECO_WORK) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE=$(ECO_ROUTE) \
 		RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	if [ "$(ECO_ROUTE)" = 1 ]; then \

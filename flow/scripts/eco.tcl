@@ -8,31 +8,36 @@
 #
 # One round:
 #   1. parasitics extracted from the routed wires (the platform's RCX rules,
-#      as the flow's final report does), read at both corners;
+#      as the flow's final report does, by eco_extract.tcl in a session of
+#      its own, since extraction writes into the database), read at both
+#      corners;
 #   2. fill removed; each clock pin whose slew exceeds ECO_CLOCK_SLEW ps at
 #      either corner moved to the nearest leaf of the same branch (same gate
 #      or the ungated tree) whose output arrives within ECO_CLOCK_MATCH ps
 #      of its own leaf's at SS, where that is at most half as far as its
-#      own leaf buffer, else behind a clock buffer halfway to it; hold repaired with ECO_HOLD_MARGIN ps at SS and FF and
-#      setup kept at 0 ps;
+#      own leaf buffer, else behind a clock buffer halfway to it; setup
+#      repaired with ECO_SETUP_MARGIN ps at SS, then hold with
+#      ECO_HOLD_MARGIN ps at SS and FF and setup kept at 0 ps;
 #   3. the new buffers legalised with every other cell locked;
 #   4. the wires of each net with a new or resized cell destroyed and routed
 #      again (incremental global route, then detailed route, which also
 #      works on the violations that the run's detailed route left);
-#   5. fill and supply connections laid again.
+#   5. fill and supply connections laid again; the flow's final report
+#      then extracts and times the result.
 #
+# ECO_SETUP_MARGIN setup margin in ps (default 3)
 # ECO_HOLD_MARGIN  hold margin in ps (default 5)
 # ECO_CLOCK_MATCH  leaf arrival difference allowed for a move (default 10 ps)
 # ECO_CLOCK_SLEW   clock pin slew in ps above which a pin moves (default 50;
 #                  sign-off judges 60 ps at TT, and run 5's pins read about
 #                  1.07 times as much at SS as at TT)
 # ECO_ROUTE        0 stops after step 3 and writes nothing (a trial)
-# ECO_THREADS      detailed route threads
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_eco_in.odb 6_0_eco_in.sdc
 
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 3}]
 set clock_match [expr {[info exists ::env(ECO_CLOCK_MATCH)] ? $::env(ECO_CLOCK_MATCH) : 10}]
 set clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50}]
 set do_route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 1}]
@@ -44,9 +49,7 @@ set_propagated_clock [all_clocks]
 # 1. Parasitics from the routed wires
 # --------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_in.spef
+# Written by eco_extract.tcl in a session of its own
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_in.spef
 }
@@ -174,6 +177,8 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 puts "eco: $moved clock pins moved, $buffered buffered"
 
+# Setup first (sizing, Vt and buffering), then hold without giving setup up
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -setup_margin 0 -hold_margin $hold_margin -verbose
 
 # --------------------------------------------------------------------------
@@ -252,19 +257,15 @@ if {![design_is_routed]} {
 }
 
 # --------------------------------------------------------------------------
-# 5. Fill, supply connections, timing after the round
+# 5. Fill and supply connections
 # --------------------------------------------------------------------------
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_0_eco_out.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_eco_out.spef
-}
-eco_report after
-
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Timing after the round comes from the flow's final report, which
+# extracts the new wires
