@@ -24,7 +24,8 @@ Run    Stage reached        WNS ps  TNS ns      Hold ps   Overflow   DRC       C
 4      clock tree           +3.4    0.00        -61.6     n/a        not run   n/a      run4_macro_clock.rst
 4      global route         +0.3    0.00        met       0          not run   n/a      run4_macro_clock.rst
 5      detailed route       +11.1   0.00        -4.7      n/a        18        113,084  run5_routed.rst
-6      global route         n/a     n/a         n/a       n/a        not run   n/a      not yet written
+6      global route         +0.3    0.00        met       0          not run   104,012  run6_routed.rst
+6      detailed route       -4.0    -0.01       -7.0      n/a        12        104,012  run6_routed.rst
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 
 Run 1 used the first integrated RTL with ``WT_ENTRIES`` = 64. Run 2 used
@@ -40,5 +41,10 @@ hold margin at both corners. A WNS of 0.0 means that no endpoint fails.
 Run 5 routed run 4's database with its supply grid laid again (commit
 380cec1), and its figures are the flow's after extraction. Run 6 is a
 rebuild from scratch with the synthesis of commit 7f8de1b and the clock
-tree of commit 7004f4a, and had finished global routing at the last
-update, with no figure read yet.
+tree of commit 7004f4a, routed to the GDS; its figures are the flow's
+after extraction (``run6_routed.rst``). Its full sign-off run in one call
+did not finish before the machine was shut down, and its database was
+lost with the build cache. Run 7 is the same build from scratch with the
+M9 offset of commit 890108c, and carries the full sign-off run
+(``run7_routed.rst``, ``signoff.csv``). Cell counts from run 6 on are of
+placed standard cells without taps, end caps and fill.
