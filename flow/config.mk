@@ -117,7 +117,10 @@ export MAX_ROUTING_LAYER = M7
 # Detailed routing reached 18 violations by its sixth pass at 8 threads,
 # and then ran out of the machine's 47 GB in its stubborn-tile passes
 # (33 to 46 GB). It stops after seven passes, and what is left is judged
-# at sign-off. Antenna repair after it would rerun the router, so antennas
-# are repaired at global routing alone.
-export DETAILED_ROUTE_END_ITERATION = 7
+# at sign-off. The router counts its passes from 0 and runs the end pass
+# too: at 7, run 7 started an eighth pass on stubborn tiles with 28
+# violations left, grew from 32 to 49 GB and was killed (signal 9). At 6 it
+# stops after pass 6. Antenna repair after it would rerun the router, so
+# antennas are repaired at global routing alone.
+export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
