@@ -70,3 +70,15 @@ Commands::
         GRID_WORK=build/grid_old FLOW_THREADS=1
    make grid-drop FLOW_WORK=build/run6 GRID_DB=build/run6/results/asap7/hdr_engine/base/5_1_grt.odb \
         GRID_WORK=build/grid_new GRID_RELAY=1 FLOW_THREADS=1
+
+Routed result
+=============
+
+Run 7 (``run7_routed.rst``) is the first floorplan with the computed
+offset (``pdn: M9 offset 1.080 um``). Sign-off's ``ir`` check on it, with
+the workload's activity at TT (120.6 mW), read VDD 1.209% (8.47 mV, at
+``clkbuf_5_4_0_clk_regs``, 177.12, 25.11 um) and VSS 1.155% (8.09 mV, at
+``clkbuf_macro_12``, 157.57, 152.28 um), against run 6's VDD 1.234% and
+VSS 1.907% with the 5.4 um offset. The worst VSS node has left the rows
+that start at 134.838 um. The two runs' placements differ too, so the
+fall is not the grid's alone.

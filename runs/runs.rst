@@ -26,6 +26,10 @@ Run    Stage reached        WNS ps  TNS ns      Hold ps   Overflow   DRC       C
 5      detailed route       +11.1   0.00        -4.7      n/a        18        113,084  run5_routed.rst
 6      global route         +0.3    0.00        met       0          not run   104,012  run6_routed.rst
 6      detailed route       -4.0    -0.01       -7.0      n/a        12        104,012  run6_routed.rst
+7      global route         +0.0    0.00        met       0          not run   103,432  run7_routed.rst
+7      detailed route       n/a     n/a         n/a       n/a        killed    103,432  run7_routed.rst
+                                                                     (pass 7)
+7      detailed route       +0.8    0.00        -5.7      n/a        28        103,432  run7_routed.rst
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 
 Run 1 used the first integrated RTL with ``WT_ENTRIES`` = 64. Run 2 used
@@ -46,5 +50,7 @@ after extraction (``run6_routed.rst``). Its full sign-off run in one call
 did not finish before the machine was shut down, and its database was
 lost with the build cache. Run 7 is the same build from scratch with the
 M9 offset of commit 890108c, and carries the full sign-off run
-(``run7_routed.rst``, ``signoff.csv``). Cell counts from run 6 on are of
-placed standard cells without taps, end caps and fill.
+(``run7_routed.rst``, ``signoff.csv``). Its first detailed route ran out
+of memory in an eighth pass and was repeated with seven passes. Cell
+counts from run 6 on are of placed standard cells without taps, end caps
+and fill.

@@ -11,7 +11,7 @@ banks (in place of the withdrawn 256x256 shape) and one fakeram7_128x64
 pose track, on an L-shaped floorplan whose top-right quarter is left to the
 tone mapper.
 
-![Routed layout, run 5](runs/run5_final_routing.png)
+![Routed layout, run 7](runs/run7_final_routing.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the old-to-new bank map is `doc/bank_map.rst`, and
@@ -19,71 +19,102 @@ the review findings are in `doc/design_review.rst`.
 
 ## Status
 
-The block is **not signed off**. Run 5 is the first routed run and the
-first GDS (`runs/run5_routed.rst`): the RTL of commit 6e82452, the
-placement of run 3 and the clock tree of commit 31fc166, with the supply
-grid laid again by commit 380cec1, routed and streamed with the flow of
-commit 724e39a. Detailed routing stopped after seven passes with 18
-violations. Its sign-off was run group by group at this landing. The
-logic, placement, macros, grid, antenna, timing-constraint, gatesim,
-power, DRC and scan checks pass. Setup is met at sign-off. Hold at FF
-misses by 4.2 ps on 3 of 36,297 endpoints (scan shift paths), two clock
-pins exceed the 60 ps slew limit at TT (90.6 ps), the VSS drop is 2.015%
-against 2%, routing keeps 18 violations with the LVS short among them,
-and the `rtl` check fails on run 5's older synthesis. No full run in one
-call has been made, so there is no `runs/signoff.csv` yet
-(`signoff/pending` lists each open check).
+The block is **not signed off**. Run 7 (`runs/run7_routed.rst`) is a
+build from scratch to the GDS with `make final`: the RTL and synthesis of
+commit 7f8de1b, the clock-tree scripts of commit 7004f4a, the supply grid
+of commit 890108c (M9 offset computed from the rows) and the flow of
+commit 442f21d (detailed routing ends after seven passes). A rebuild
+from commit 442f21d at 12 threads repeats it. The full sign-off run on
+run 7, in one call in both modes (`func`, `shift`) at SS, TT and FF, is
+recorded in `runs/signoff.csv` and `runs/signoff_run7.txt`:
 
-Commits 7f8de1b and 7004f4a change synthesis (register names for the
-`rtl` check, with a small warp generator RTL change) and the clock tree
-(gate balance, SRAM branches, scan order by leaf). Run 5 uses neither.
-Run 6 builds both from scratch and had reached global routing at this
-landing. Figures below come from run 5 unless a source says otherwise.
-Bench and mutant figures come from commit d587b78 and coverage from
-95cb441, on the RTL before commit 7f8de1b.
+    signoff run signoff/hdr_engine.toml -D work=build/run7 -j 12 --record
+
+The verdict is SIGNOFF OPEN: 23 checks pass, six are N/A (antenna: the
+kit has no antenna rules; frozen, rebuilt, levels, faults: nothing of the
+kind is listed; record: the figures were written, not compared), and
+five are open and stand in
+`signoff/pending`: `slack` (hold at FF -1.6 ps on 2 endpoints),
+`clocks` (one clock pin at 78.1 ps), `electrical` (slew 321.3 ps at FF on
+8 pins against 320), `routing` (28 violations) and `lvs` (2 shorts). A
+first full run of the same database a few minutes earlier failed on
+`electrical`, which was not yet in the pending list, and was repeated
+with it listed; both runs gave the same figures
+(`runs/run7_routed.rst`).
+
+Figures below come from run 7 and its sign-off run unless a source says
+otherwise. Bench, coverage and rtl figures come from that run, on the RTL
+of commit 7f8de1b; mutant figures from the same RTL at commit f3d0d93.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | met at sign-off; +11.13 ps in flow timing | run 5 | met |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | -4.2 ps at FF on 3 of 36,297 endpoints (sign-off, func and shift) | run 5 | open |
-| Sample latency | <= 6 cycles | 6 cycles, every alignment | bench `align`, d587b78 | met |
-| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | bench `workload`, d587b78 | met |
-| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 10,080,345 (from the band and a stripe start of 771 cycles) | bench `workload`, d587b78 | met |
-| SLVT share of cells | <= 28% | 5.5% (6,274 of 113,084 logic cells) | run 5 | met |
-| Static IR drop per rail | <= 2% | VSS 2.015% (14.1 mV), VDD within; 120.44 mW | run 5 sign-off | open |
-| fakeram7_256x256 anywhere | none | absent from macro list, netlists, DEF, database and GDS | run 5 | met |
-| Utilization over the L | 52% (within 3 points) | 54.27% (33,534.2 um2 without fill over 61,790 um2) | run 5 | met |
-| Synthesized cells | 50,000 planned, 100,000 locked bound | 97,252; 96,817 with commit 7f8de1b | run 3, synthesis trials | within bound |
-| Clock skew over registers (SS, placement parasitics) | | 153.6 ps in run 5's tree; 74.5 ps with commit 7004f4a | runs 4, tree trials | open |
-| Detailed routing | no violation | 18 violations, 0 antenna | run 5 | open |
-| Line and branch coverage | >= 90% | pass | 95cb441 | met |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0% | d587b78 | met |
+| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | +0.79 ps (func, SS; `u_pose_unit.pc[2]` to `u_multiplier0.b_q[6]`); shift +4.42 ns | run 7 sign-off | met |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | -1.6 ps at FF on 2 of 36,297 endpoints, func and shift (`u_strip_buffer_0.write_word[0]` to `u_bank_2.u_ram/ce_in`); +12.4 ps at SS | run 7 sign-off | open |
+| Clock pin slew at TT | <= 60 ps | 78.1 ps on `u_stripe_writer.in_valid`, 1 of 17,247 pins | run 7 sign-off | open |
+| Slew at every corner | <= 320 ps (SDC) | 321.3 ps at FF on 8 loads of one net (`net9498`, a BUFx10 driving 116 pins); 312.2 ps at SS | run 7 sign-off | open |
+| Port registers' clock arrival | within 5% of the period of the mean | 21.3 ps (limit 46.3 ps), 1,089 port registers | run 7 sign-off | met |
+| Sample latency | <= 6 cycles | 6 cycles, every alignment | run 7 sign-off (bench `align`) | met |
+| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | run 7 sign-off (bench `workload`) | met |
+| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 10,080,345 (from the band and a stripe start of 771 cycles) | run 7 sign-off (goal `frame_cycles`) | met |
+| SLVT share of cells | <= 28% | 5.8% of 103,432 standard cells | run 7 (`make final-checks`) | met |
+| Static IR drop per rail | <= 2% | VDD 1.209% (8.47 mV), VSS 1.155% (8.09 mV); 120.6 mW at TT on the workload | run 7 sign-off | met |
+| fakeram7_256x256 anywhere | none | absent from macro list, netlists, DEF, database and GDS | run 7 (`make withdrawn-check`) | met |
+| Utilization over the L | 52% (within 3 points) | 53.11% (32,814.4 um2 without fill over 61,790.2 um2) | run 7 (`make final-checks`) | met |
+| Synthesized cells | 50,000 planned, 100,000 locked bound | 96,804 | run 7 sign-off (`size`) | within bound |
+| Clock insertion and skew, all registers and SRAM clock pins (extracted) | reported | SS 365.3 to 439.5 ps, skew 74.2 ps; FF 209.0 to 263.2 ps, skew 54.2 ps | run 7 (`make final-checks`) | reported |
+| Detailed routing | no violation | 28 (25 metal spacing, 2 shorts, 1 end-of-line keep-out), every one beside VSS or VDD | run 7 sign-off | open |
+| LVS | clean | 2 signal-to-VSS shorts on M3; the rest passes | run 7 sign-off | open |
+| DRC | no violation beyond a stock block's classes | 0 (the deck ran on 173 of 864 windows) | run 7 sign-off | met on the windows run |
+| Scan shift, every chain of the final netlist | pass | 8 chains, 17,236 flip-flops, pass; a broken copy fails on chains 2 and 5 | run 7 (`make scan`) | met |
+| Four-state run from reset | no control output unknown | 3,302 `clk` and 609 `pclk` edges, none unknown | `make xcheck`, RTL of 7f8de1b | met |
+| Line and branch coverage | >= 90% | 99.49% (1,741 of 1,750) and 98.98% (774 of 782), no exclusion | run 7 sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0% | run 7 sign-off | met |
 
 ## Closed and open
 
 Closed: specification, interface datasheet, bank map and review table
 (findings R1 to R12 and the second review's cases S1 to S6); bit-exact
 reference model with its own tests; full RTL of every unit; self-checking
-testbench of twelve runs; four-state X check (passes on the RTL of
-commit 7f8de1b); constraints for `func` and `shift`; macro list without
-the withdrawn shape and its check on every final view; floorplan, macro
-and pin placement, power grid and scan flip-flop swap as scripts;
-placement at 926 ps; scan stitching by location and the scan shift check,
-which passes every chain of run 5's final netlist; the clock-tree
-scripts; global routing without overflow; detailed routing and the GDS
-from make. On run 5's final database sign-off's size, structure,
-crossings, equiv, placement, grid and antenna checks pass.
+testbench of twelve runs; four-state X check (passes on the RTL of commit
+7f8de1b: 3,302 `clk` and 609 `pclk` edges, no unknown control output);
+constraints for `func` and `shift`; macro list without the withdrawn
+shape and its check on every final view; floorplan, macro and pin
+placement, power grid (M9 offset from the rows) and scan flip-flop swap as
+scripts; placement at 926 ps; scan stitching by location (eight chains,
+no synchroniser first stage on them) and the scan shift check, which
+passes every chain of run 7's final netlist and fails on a broken copy;
+the clock-tree scripts and the project's skew and insertion report over
+every register and SRAM clock pin; global routing without overflow;
+detailed routing and the GDS from make; a full sign-off run recorded in
+`runs/signoff.csv`; line and branch coverage; the freeze proposal below.
 
-Open: 18 detailed-routing violations and the LVS short beside them; hold
-(3 endpoints to -4.2 ps at FF); clock pin slew on 2 pins; the VSS drop (2.015%); the
-`rtl` check, which needs a routed run of the new synthesis (run 6); a
-full sign-off run and `runs/signoff.csv`. Two mutants survive within the
+Open, from run 7's sign-off run (each stands in `signoff/pending` with
+its figure): hold at FF (-1.6 ps on 2 endpoints, both SRAM `ce_in` pins
+of strip buffer 0 bank 2); clock pin slew at TT on the one register far
+from its leaf (`u_stripe_writer.in_valid`, 78.1 ps); slew at FF on 8
+loads of one high-fanout net (321.3 ps against 320 ps); 28 routing
+violations, all between a signal and VSS or VDD, most beside the supply's
+via stacks on M3, and the LVS short count (2) among them. The ECO round
+(`make eco`, `flow/scripts/eco.tcl`) buffers slow clock pins and repairs
+setup and hold on the routed database; it was tried on run 6 up to its
+detailed route, which was stopped twice (memory, then the machine's
+shutdown), so it has no routed result yet, and it has no slew repair for
+the high-fanout net. Its router pass over the whole design needs about
+34 GB, so it must run alone on the machine. The cause of the supply-side
+routing violations has not been analysed beyond their locations. The
+DRC deck ran on a sample of 173 of the die's 864 windows, as sign-off
+draws them; the others were not run. Two mutants survive within the
 bars, and both are held to be equivalent: bit 6 of a weight-table index
 sum, which with 32 entries is a sample bit below the index, and the
 `req_new` condition of the register crossing's write-data capture, whose
-data is already stable. Bench, coverage and mutants have not been rerun
-as a whole on the RTL of commit 7f8de1b (the bench passed on it in the
-synthesis trials).
+data is already stable.
+
+Freeze proposal: RTL freeze at commit 7f8de1b, the RTL of runs 6 and 7,
+and an outline from run 7's routed area without fill, 32,814.4 um2
+(15,389.6 standard cells, 17,214.9 macros, 210.0 taps): at 52% the L is
+63,104.6 um2, the 3:2 box three quarters of which is the L is
+84,139.5 um2, so H = sqrt(84,139.5 / 1.5) = 236.8 um and W = 355.3 um
+(run 7: 351.5 x 234.4 um at 53.11%).
 
 ## Building and testing
 
@@ -99,6 +130,8 @@ OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3.
 | `make mutants` | Mutants |
 | `make place` | Synthesis, floorplan and placement in `build/hdr_engine` |
 | `make cts`, `make route`, `make final` | Clock tree, routing, and fill, final report and GDS (with the withdrawn-shape check on every view) |
+| `make eco` | One ECO round on `FLOW_WORK`'s routed database into `ECO_WORK`: extraction in its own session, slow clock pins moved or buffered, setup then hold repair, legalisation of the new cells only, reroute of the changed nets, final report and GDS (needs about 34 GB) |
+| `make grid-drop` | The flow's own drop analysis of a database's supply grid, as laid or laid again by the current `pdn.tcl`, for grid comparisons |
 | `make pdn-relay` | Lays the supply grid again on a globally routed database into `RELAY_WORK` (vias only) |
 | `make withdrawn-check` | The withdrawn-shape check on every final view |
 | `make scan` | Scan shift through every chain of the final netlist, and the same on a broken copy that must fail |
