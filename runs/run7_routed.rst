@@ -223,6 +223,12 @@ The open items, as sign-off prints them:
   u_strip_buffer_0.u_bank_2.u_ram/ce_in; 2 of 36297 endpoints miss``, the
   same in ``shift``. Setup at SS is +0.79 ps (``u_pose_unit.pc[2]`` to
   ``u_multiplier0.b_q[6]``), hold at SS +12.4 ps and at TT +8.9 ps.
+  The second endpoint is ``we_in`` of the same SRAM (-0.7 ps). In the
+  path report (``timing/func/FF/hold.rpt``) the launching register,
+  behind the strip buffer's write gate, is clocked at 206.7 ps and the
+  SRAM at 266.5 ps, through a chain of five BUFx12 macro-branch buffers
+  whose last drives 31.2 fF and gives the SRAM clock pin a 76.9 ps edge;
+  the SRAM's 50 ps hold time then takes the rest. Not yet acted on.
 - ``clocks``: ``slew/func/TT: 78.118 ps (at most 60),
   u_stripe_writer.in_valid$_DFF_P_/CLK; 1 of 17247 pins over``. Port
   registers' arrivals are within 21.3 ps of the mean (limit 46.3 ps).

@@ -43,8 +43,8 @@ with it listed; both runs gave the same figures
 (`runs/run7_routed.rst`).
 
 Figures below come from run 7 and its sign-off run unless a source says
-otherwise. Bench, coverage and rtl figures come from that run, on the RTL
-of commit 7f8de1b; mutant figures from the same RTL at commit f3d0d93.
+otherwise. Bench, coverage, mutant and rtl figures come from that run, on the RTL
+of commit 7f8de1b.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
@@ -89,9 +89,10 @@ detailed routing and the GDS from make; a full sign-off run recorded in
 `runs/signoff.csv`; line and branch coverage; the freeze proposal below.
 
 Open, from run 7's sign-off run (each stands in `signoff/pending` with
-its figure): hold at FF (-1.6 ps on 2 endpoints, both SRAM `ce_in` pins
-of strip buffer 0 bank 2); clock pin slew at TT on the one register far
-from its leaf (`u_stripe_writer.in_valid`, 78.1 ps); slew at FF on 8
+its figure): hold at FF (-1.6 ps on `ce_in` and -0.7 ps on `we_in` of
+the SRAM of strip buffer 0, bank 2, against its 50 ps hold time);
+clock pin slew at TT on one register (`u_stripe_writer.in_valid`,
+78.1 ps); slew at FF on 8
 loads of one high-fanout net (321.3 ps against 320 ps); 28 routing
 violations, all between a signal and VSS or VDD, most beside the supply's
 via stacks on M3, and the LVS short count (2) among them. The ECO round
@@ -107,7 +108,10 @@ draws them; the others were not run. Two mutants survive within the
 bars, and both are held to be equivalent: bit 6 of a weight-table index
 sum, which with 32 entries is a sample bit below the index, and the
 `req_new` condition of the register crossing's write-data capture, whose
-data is already stable.
+data is already stable. In run 7's sign-off the first is counted as
+survived among the 30 drawn mutants (29 caught, two others proved
+equivalent by sign-off) and the second among the 20 control mutants (19
+caught); no better test was written for them.
 
 Freeze proposal: RTL freeze at commit 7f8de1b, the RTL of runs 6 and 7,
 and an outline from run 7's routed area without fill, 32,814.4 um2
