@@ -22,8 +22,8 @@ Stage times (ORFS logs): synthesis 3 min 37 s, floorplan with the grid
 placement 5 min 34 s, clock tree 6 min 55 s, global routing with repair
 11 min 14 s.
 
-Scan stitching made eight chains on ``clk`` (seven of 2,445 or 2,446
-flip-flops and one of 117) and kept three synchroniser first stages off
+Scan stitching made eight chains, seven on ``clk`` of 2,445 or 2,446
+flip-flops and one on ``pclk`` of 117, and kept three synchroniser first stages off
 them. Hold repair after the tree inserted 4,866 buffers (hold +10.0 ps,
 the margin, at both corners), and after global routing another 281.
 Global routing had no overflow on any layer (M2 29.4%, M3 26.2%, M4 14.2%
@@ -58,9 +58,10 @@ The tool's last lines::
 
 Diagnosis: the router counts passes from 0 and runs the end pass too, so
 an end of 7 is eight passes. The flow's setting was meant to stop after
-seven (run 6 had reached 12 violations by its seventh pass and never
-entered a stubborn-tile pass), and the stubborn-tile pass, which routes
-larger windows per thread, needs more than the machine's 47 GB at 12
+seven, as its comment says (run 6's record lists seven passes, ending at
+12 violations; its log was lost with the build cache, so why it entered
+no eighth pass is not known). The stubborn-tile pass, which routes
+larger windows per thread, needed more than the machine's 47 GB at 12
 threads. Fix (commit 442f21d): ``DETAILED_ROUTE_END_ITERATION = 6``.
 At a fixed thread count the router repeats exactly, so the second route
 was expected to end on pass 6's 28 violations.
