@@ -233,6 +233,13 @@ The open items, as sign-off prints them:
 - ``clocks``: ``slew/func/TT: 78.118 ps (at most 60),
   u_stripe_writer.in_valid$_DFF_P_/CLK; 1 of 17247 pins over``. Port
   registers' arrivals are within 21.3 ps of the mean (limit 46.3 ps).
+  From the database: the register stands at x = 26.9 um, beside the
+  stripe input pins, and the tree hangs it on ``clknet_6_17__leaf_clk_regs``,
+  a net of level 6 whose driver (``clkbuf_6_17__f_clk_regs``) stands at
+  x = 149.8 um and whose other seven loads are leaf buffers at 155 to
+  174 um: a lone far sink on a trunk net, about 123 um of wire at one
+  BUFx12. Not yet acted on in the tree scripts; the ECO round's clock-pin
+  step is written for this case.
 - ``electrical``: ``slew/func/FF: 8 pins over; worst _108239_/A 0.3213 ns
   (at most 0.32)``. All 8 are loads of ``net9498``, driven by
   ``place9499`` (BUFx10) with 116 pins, the read-data select of strip
