@@ -68,12 +68,13 @@ OUTLINE_MK = $(WORK_HOME)/outline.mk
 -include $(OUTLINE_MK)
 
 # The floorplan script runs as FOOTPRINT_TCL, right after rows and tracks
-# are made. It places every pin, so the flow's own pin placer is skipped.
+# are made, so the flow's own pin placer is skipped. Signal pins are
+# placed after the grid, clear of its M5 straps.
 export FOOTPRINT_TCL       = $(FLOW_DIR)/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
 export PDN_TCL             = $(FLOW_DIR)/scripts/pdn.tcl
-export POST_PDN_TCL        = $(FLOW_DIR)/scripts/supply_pins.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/scripts/pdn_post.tcl
 
 # Rows start within 1 um of a macro after rounding to the site grid, so
 # that the channel rows are wide enough for taps
@@ -86,6 +87,10 @@ export MACRO_ROWS_HALO_Y = 1
 # ==========================================================================
 
 export PLACE_DENSITY = 0.60
+
+# Slew is repaired 10% inside Liberty's 320 ps, because sign-off's
+# extraction read up to 3% more slew on long nets than the flow's did
+export SLEW_MARGIN = 10
 
 # Scan chains are stitched by location once global placement has placed
 # every flip-flop
@@ -113,6 +118,7 @@ export HOLD_SLACK_MARGIN      = 10
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL     = $(FLOW_DIR)/scripts/fastroute.tcl
 
 # Detailed routing reached 18 violations by its sixth pass at 8 threads,
 # and then ran out of the machine's 47 GB in its stubborn-tile passes

@@ -95,3 +95,16 @@ max    = 1.9
 [[goal]]
 figure = "bench_max_sample_latency_cycles"
 max    = 6
+
+# ---------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ---------------------------------------------------------------------------
+
+# 52% utilization over the L from the routed area of the first full pass
+# (32,814.4 um2 of cells, macros and taps): the L is 63,104.6 um2, three
+# quarters of a 3:2 box of 84,139.5 um2 (355.3 x 236.8 um). The bounds
+# allow half a percent for the row and site grid.
+[[goal]]
+figure = "die_area_um2"
+min    = 83720
+max    = 84560

@@ -17,6 +17,12 @@ CHANNELS      = 3
 MACROS_IN_ROW = 6
 MIN_CHANNEL   = 18.0
 
+# Outline fixed at RTL freeze: the L holds run 7's routed area (32,814.4
+# um2) at 52%, and the 3:2 box of 355.3 x 236.8 um is snapped to the row
+# and site rules below
+FROZEN_HEIGHT = 876 * 0.27
+FROZEN_WIDTH  = 1.5 * FROZEN_HEIGHT
+
 # Grids in um
 ROW_HEIGHT    = 0.27
 SITE_WIDTH    = 0.054
@@ -93,20 +99,18 @@ def main():
     bank_width, bank_height = sizes[args.bank]
     # Each bank also moves by up to a site to lie on the site grid
     min_half_width = MACROS_IN_ROW * (bank_width + SITE_WIDTH) + CHANNELS * MIN_CHANNEL
-    widened = ASPECT * height / 2 < min_half_width
-    if widened:
-        height = 2 * min_half_width / ASPECT
+    estimate = (height, ASPECT * height)
 
-    # Snap H to 0.27 k with k = 4 mod 8. H/2 then lies on a row boundary,
-    # and the top row of banks, on the row grid 0.24 um below the north
-    # edge, has its mirrored M4 pins on the 48 nm M4 tracks. W is a multiple
-    # of two sites, so that W/2 lies on a site boundary.
-    step = 8 * ROW_HEIGHT
-    base = 4 * ROW_HEIGHT
-    height = base + step * round((height - base) / step)
-    width = 2 * SITE_WIDTH * round(ASPECT * height / (2 * SITE_WIDTH))
-    while width / 2 < min_half_width:
-        width += 2 * SITE_WIDTH
+    # H is 0.27 k with k = 4 mod 8, so that H/2 lies on a row boundary and
+    # the top row of banks, on the row grid 0.24 um below the north edge,
+    # has its mirrored M4 pins on the 48 nm M4 tracks. W is a multiple of
+    # two sites, so that W/2 lies on a site boundary.
+    height = FROZEN_HEIGHT
+    width = FROZEN_WIDTH
+    if round(height / ROW_HEIGHT) % 8 != 4 or abs(width / (2 * SITE_WIDTH) - round(width / (2 * SITE_WIDTH))) > 1e-6:
+        sys.exit(f"outline: {width:.3f} x {height:.3f} um is off the row or site grid")
+    if width / 2 < min_half_width:
+        sys.exit(f"outline: W/2 = {width / 2:.3f} um leaves no {MIN_CHANNEL} um channels")
 
     l_area = 0.75 * width * height
     taps = tap_density * (l_area - macro_area)
@@ -124,7 +128,8 @@ def main():
         "utilization": round((cell_area + scan_growth + taps + macro_area) / l_area, 4),
         "channel_um": round(channel, 3),
         "corridor_um": round(corridor, 3),
-        "widened_for_channels": widened,
+        "estimate_width_um": round(estimate[1], 3),
+        "estimate_height_um": round(estimate[0], 3),
     }
 
     args.out_mk.parent.mkdir(parents=True, exist_ok=True)
@@ -136,8 +141,6 @@ def main():
     args.out_json.write_text(json.dumps(record, indent=2) + "\n")
     for key, value in record.items():
         print(f"outline: {key:24s} {value}")
-    if widened:
-        print(f"outline: widened to keep channels of {MIN_CHANNEL} um; utilization is below {UTILIZATION:.0%}")
 
 
 if __name__ == "__main__":
