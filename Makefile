@@ -9,7 +9,7 @@ CONFIG  := signoff/hdr_engine.toml
 
 export TMPDIR := /tmp
 
-.PHONY: all cases model-test unit bench mutants early ci signoff xcheck
+.PHONY: all cases model-test unit bench mutants early ci signoff signoff-run xcheck
 
 all: bench
 
@@ -46,14 +46,38 @@ include flow/flow.mk
 # Continuous integration
 # ==========================================================================
 
+# Placement and goals are judged on the database that CI places, so that
+# the die area is measured and the bench's goals are still held.
 ci: model-test
-	signoff run $(CONFIG) --only lock,design,bench,mutants,goals -j $(THREADS) --out build/signoff/ci
-	$(MAKE) ci-place
+	$(MAKE) ci-place FLOW_THREADS=$(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants,placement,goals -j $(THREADS) \
+		-D work=$(patsubst $(CURDIR)/%,%,$(CI_WORK)) -D database=$(notdir $(CI_PLACED_ODB)) \
+		--out build/signoff/ci
 	signoff run $(CONFIG) --early $(CI_PLACED_ODB) --out build/signoff/early
 
 # ==========================================================================
 # Sign-off
 # ==========================================================================
 
+# Both work folders are emptied first, because the flow remakes a stage only
+# when its input files change and never when a project script does. Every
+# step after the build runs even when an earlier one fails, and the run
+# fails at the end with the list of failed steps.
 signoff:
-	signoff run $(CONFIG) -j $(THREADS)
+	rm -rf $(FLOW_WORK) $(ECO_WORK)
+	failed=""; \
+	$(MAKE) final FLOW_WORK=$(FLOW_WORK)                           || failed="$$failed final"; \
+	$(MAKE) eco FLOW_WORK=$(FLOW_WORK) ECO_WORK=$(ECO_WORK)        || failed="$$failed eco"; \
+	$(MAKE) signoff-run ECO_WORK=$(ECO_WORK)                       || failed="$$failed signoff-run"; \
+	$(MAKE) scan SCAN_NETLIST=$(ECO_WORK)/$(STAGE_DIR)/6_final.v \
+		SCAN_CHAINS=$(ECO_WORK)/$(STAGE_DIR)/scan_chains.txt       || failed="$$failed scan"; \
+	$(MAKE) xcheck                                                 || failed="$$failed xcheck"; \
+	$(MAKE) final-checks FLOW_WORK=$(ECO_WORK)                     || failed="$$failed final-checks"; \
+	$(MAKE) withdrawn-check FLOW_WORK=$(ECO_WORK)                  || failed="$$failed withdrawn-check"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+# The sign-off command on the ECO's result, in both modes in one call
+SIGNOFF_OUT ?= build/signoff/full
+signoff-run:
+	signoff run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(ECO_WORK)) -j $(FLOW_THREADS) --out $(SIGNOFF_OUT)

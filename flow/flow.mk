@@ -18,7 +18,7 @@ CI_WORK   := $(CURDIR)/build/ci
 STAGE_DIR  = results/asap7/hdr_engine/base
 REPORT_DIR = reports/asap7/hdr_engine/base
 
-CI_PLACED_ODB := $(CI_WORK)/$(STAGE_DIR)/3_3_place_gp.odb
+CI_PLACED_ODB := $(CI_WORK)/$(STAGE_DIR)/3_5_place_dp.odb
 PLACED_ODB    := $(FLOW_WORK)/$(STAGE_DIR)/3_place.odb
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -155,11 +155,13 @@ scan:
 	THREADS=3 tests/scan/run.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # ==========================================================================
-# Continuous integration: through global placement
+# Continuous integration: through detailed placement
 # ==========================================================================
 
 # Placement here is neither timing- nor routability-driven, because CI
-# judges constraints, macros and supplies, and the full run judges timing.
+# judges constraints, macros, supplies and legal placement, and the full run
+# judges timing. CI goes on to detailed placement (about two minutes more)
+# because sign-off's placement check needs legal cells on their rows.
 CI_SETTINGS = WORK_HOME=$(CI_WORK) SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
 
 ci-place:
@@ -167,7 +169,7 @@ ci-place:
 	$(ORFS) $(CI_SETTINGS) synth
 	$(call outline,$(CI_WORK))
 	$(ORFS) $(CI_SETTINGS) $(CI_PLACED_ODB)
-	$(call placed_checks,$(CI_WORK),$(CI_PLACED_ODB),1,--global)
+	$(call placed_checks,$(CI_WORK),$(CI_PLACED_ODB),0)
 
 # ==========================================================================
 # The checks, each shown failing on its own bad input

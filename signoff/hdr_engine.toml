@@ -5,13 +5,16 @@
 include = "signoff/hdr_engine.limits.toml"
 design  = "design.json"
 
-# The flow's work folder; -D work=... judges another run's results
+# The flow's work folder and the database judged there. -D work=... judges
+# another run's results, and CI judges its placed database with
+# -D database=3_5_place_dp.odb.
 [vars]
-work = "build/hdr_engine"
+work     = "build/hdr_engine"
+database = "6_final.odb"
 
 [files]
 synth = "$work/results/asap7/hdr_engine/base/1_2_yosys.v"
-odb   = "$work/results/asap7/hdr_engine/base/6_final.odb"
+odb   = "$work/results/asap7/hdr_engine/base/$database"
 gds   = "$work/results/asap7/hdr_engine/base/6_final.gds"
 
 # ==========================================================================
