@@ -161,8 +161,11 @@ scan:
 # Placement here is neither timing- nor routability-driven, because CI
 # judges constraints, macros, supplies and legal placement, and the full run
 # judges timing. CI goes on to detailed placement (about two minutes more)
-# because sign-off's placement check needs legal cells on their rows.
-CI_SETTINGS = WORK_HOME=$(CI_WORK) SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0
+# because sign-off's placement check needs legal cells on their rows. Slew
+# is repaired without the full run's margin, which would take three more
+# minutes of repair and is not judged here.
+CI_SETTINGS = WORK_HOME=$(CI_WORK) SKIP_REPORT_METRICS=1 GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+	SLEW_MARGIN=
 
 ci-place:
 	$(call macro_list,$(CI_WORK))
