@@ -36,6 +36,10 @@ mutants:
 xcheck:
 	sh tests/xcheck/run.sh
 
+formal:
+	bash tests/formal/merge_scale_sum/run.sh
+	bash tests/formal/cdc_req_new/run.sh
+
 # ==========================================================================
 # Flow
 # ==========================================================================

@@ -1,0 +1,87 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# run.sh     Equivalence proof of the req_new mutant of cdc_handshake
+# ==========================================================================
+
+# From anywhere. The named mutant must be proven equivalent, and must fail
+# once the minimum reset length is dropped. The same mutation on the
+# acknowledge side must give a counterexample.
+
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+here=tests/formal/cdc_req_new
+work=build/formal/cdc_req_new
+rm -rf $work
+mkdir -p $work
+errors=0
+
+rtl="rtl/sync_2ff.sv rtl/cdc_handshake.sv rtl/clock_gate.sv rtl/apb_regs.sv"
+read="read_slang --top apb_regs_view -G WT_ENTRIES=32 -Irtl $rtl tests/models/ICGx1_ASAP7_75t_R.v $here/apb_regs_view.sv
+hierarchy -top apb_regs_view
+proc
+flatten
+opt_clean
+memory
+setundef -zero -init"
+
+# Build the miter for a capture mux: $1 case, $2 register, $3 condition
+build() {
+  local dir=$work/$1
+  mkdir -p $dir
+
+  # The mux that feeds the register, found by structure
+  yosys -q -l $dir/find.log -p "$read
+    tee -q -o $dir/mux.txt select -list c:\$driver\$u_apb_regs.u_cdc.$2 %ci1:+\$dff[D] %ci1:+\$mux[Y] t:\$mux %i" \
+    > /dev/null || return 1
+  local mux
+  mux=$(sed 's#^apb_regs_view/##' $dir/mux.txt)
+  [[ $(wc -l < $dir/mux.txt) -eq 1 ]] || return 1
+
+  # Every register but the mutated one becomes an output of both copies
+  yosys -q -l $dir/miter.log -p "$read
+    select -assert-count 1 c:$mux %ci1:+\$mux[S] w:u_apb_regs.$3 %i
+    expose -dff w:* w:u_apb_regs.u_cdc.$2 %d
+    rename apb_regs_view gold
+    copy gold gate
+    mutate -mode const1 -module gate -cell $mux -port S -portbit 0
+    miter -equiv -flatten -make_assert gold gate miter
+    design -stash units
+    read_slang --top reset_sync rtl/reset_sync.sv
+    proc
+    setundef -zero -init
+    design -copy-from units -as miter miter
+    write_rtlil $dir/miter.il" > /dev/null || return 1
+
+  cp $here/apb_regs_check.sby $here/apb_regs_check.sv $dir/
+}
+
+# Run one task of the proof and compare its status: $1 case, $2 task, $3 expected
+prove() {
+  local dir=$work/$1
+  local status=ERROR
+  if [[ -f $dir/miter.il ]]; then
+    (cd $dir && sby -f apb_regs_check.sby $2 > $2.log 2>&1)
+    status=$(awk 'NR == 1 {print $1}' $dir/apb_regs_check_$2/status 2>/dev/null)
+    status=${status:-ERROR}
+  fi
+  if [[ $status == "$3" ]]; then
+    echo "ok    $1, $2: $status"
+  else
+    echo "WRONG $1, $2: $status, expected $3 (see $dir)"
+    errors=$((errors + 1))
+  fi
+}
+
+build req_new_wdata access_wdata u_cdc.req_new
+prove req_new_wdata spec        PASS
+prove req_new_wdata short_reset FAIL
+
+build done_rdata ack_rdata access_done
+prove done_rdata    spec        FAIL
+
+if [[ $errors -eq 0 ]]; then
+  echo "FORMAL PASS cdc_req_new"
+else
+  echo "FORMAL FAIL cdc_req_new"
+  exit 1
+fi
