@@ -92,6 +92,10 @@ export PLACE_DENSITY = 0.60
 # extraction read up to 3% more slew on long nets than the flow's did
 export SLEW_MARGIN = 10
 
+# Fanout bound for repair after placement and after global routing
+export PRE_RESIZE_TCL       = $(FLOW_DIR)/scripts/design_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/design_rules.tcl
+
 # Scan chains are stitched by location once global placement has placed
 # every flip-flop
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl

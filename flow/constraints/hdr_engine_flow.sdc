@@ -28,13 +28,3 @@ set_multicycle_path -setup 10    -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -hold -end 9 -from [get_ports scan_en] -to [get_clocks clk]
 set_multicycle_path -setup 2     -from [get_ports scan_en] -to [get_clocks pclk]
 set_multicycle_path -hold -end 1 -from [get_ports scan_en] -to [get_clocks pclk]
-
-# ==========================================================================
-# Design rules
-# ==========================================================================
-
-# Repair splits wide nets. In run 7 one BUFx10 drove 116 read-data select
-# pins and reached 321.3 ps at FF in sign-off's extraction, over Liberty's
-# 320 ps, where the flow's own extraction had read it just below. Sign-off
-# judges the mode files, which set no fanout limit.
-set_max_fanout 40 [current_design]

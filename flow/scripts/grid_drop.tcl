@@ -6,7 +6,7 @@
 # results as grid_in.odb with grid_in.sdc) and reports the flow's own static
 # drop on VDD and VSS, fed at the M9 supply pins, with the power of the
 # flow's default activity. With GRID_RELAY = 1 the grid is first laid again
-# from pdn.tcl; GRID_STRAP_OFFSET then fixes the M5 strap offset in um. The figures
+# from pdn.tcl; GRID_M9_OFFSET then fixes the M9 offset in um. The figures
 # compare grid variants on one placement; they are not sign-off's drop.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -14,8 +14,8 @@ load_design grid_in.odb grid_in.sdc
 estimate_parasitics -placement
 
 if {[info exists ::env(GRID_RELAY)] && $::env(GRID_RELAY)} {
-  if {[info exists ::env(GRID_STRAP_OFFSET)] && $::env(GRID_STRAP_OFFSET) ne ""} {
-    set ::pdn_strap_offset $::env(GRID_STRAP_OFFSET)
+  if {[info exists ::env(GRID_M9_OFFSET)] && $::env(GRID_M9_OFFSET) ne ""} {
+    set ::pdn_m9_offset $::env(GRID_M9_OFFSET)
   }
   source $::env(PROJECT_FLOW_DIR)/scripts/pdn.tcl
   pdngen -ripup

@@ -1,5 +1,5 @@
 # ==========================================================================
-# pdn.tcl     Followpin rails, M5 and M8/M9 straps, macro grids
+# pdn.tcl     Followpin rails, macro straps and M8/M9 mesh
 # ==========================================================================
 
 # ==========================================================================
@@ -16,26 +16,23 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ==========================================================================
 
-# Rails on M1 and M2 are fed through short stacks from narrow M5 straps,
-# which M8 straps cross above the routing layers. M9 straps, the block's
-# supply pins, cross M8. Run 7 stacked each rail straight up to 0.4 um M9
-# straps, and the M3 to M7 pads of those 28,000 stacks left 28 routing
-# violations against signals and most of the router's memory.
+# Rails on M1 and M2, stacked straight up to the M9 straps, which are the
+# block's supply pins. M8 runs along the rails, and pdngen cannot stack
+# through M8 straps laid over rows (PDN-0179), so M8 is used over the
+# macros only.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-
-# A row's rails are fed only through the stacks under the M5 straps of
+# A row's rails are fed only through the stacks under the M9 straps of
 # their own net that lie wholly on the row. Where rows end at a macro's
 # halo, a strap pattern fixed at 5.4 um left rails with 8 to 11 um of rail
 # beyond their last stack, fed from one side, and run 5's VSS drop peaked
 # at the end of such a row (14.1 mV at x = 135.4 um). The offset is chosen
-# from the rows, as the one on the 0.048 um M5 track grid whose longest such
-# rail end is shortest. Straps stay 1 um clear of the west edge pins.
-# ::pdn_strap_offset, where set, takes its place (for comparisons of grids
-# on one database).
-proc pdn_strap_offset {pitch width spacing} {
+# from the rows, as the one on the 0.054 um grid whose longest such rail
+# end is shortest. ::pdn_m9_offset, where set, takes its place (for
+# comparisons of grids on one database).
+proc pdn_m9_offset {pitch width spacing} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set ends {}
@@ -46,8 +43,8 @@ proc pdn_strap_offset {pitch width spacing} {
   set ends [lsort -unique $ends]
   set half [expr {$width / 2.0}]
   set best {}
-  for {set step 0} {$step * 0.048 < $pitch} {incr step} {
-    set offset [expr {1.0 + $step * 0.048}]
+  for {set step 0} {$step * 0.054 < $pitch} {incr step} {
+    set offset [expr {$step * 0.054}]
     set worst 0.0
     foreach segment $ends {
       lassign $segment x0 x1
@@ -63,26 +60,26 @@ proc pdn_strap_offset {pitch width spacing} {
       set best [list $offset $worst]
     }
   }
-  puts [format "pdn: M5 offset %.3f um, longest rail end beyond a stack %.2f um, %d row extents" \
+  puts [format "pdn: M9 offset %.3f um, longest rail end beyond a stack %.2f um, %d row extents" \
     [lindex $best 0] [lindex $best 1] [llength $ends]]
   return [lindex $best 0]
 }
-if {[info exists ::pdn_strap_offset]} {
-  set m5_offset $::pdn_strap_offset
+if {[info exists ::pdn_m9_offset]} {
+  set m9_offset $::pdn_m9_offset
 } else {
-  set m5_offset [pdn_strap_offset 10.8 0.12 0.072]
+  set m9_offset [pdn_m9_offset 10.8 0.4 0.4]
 }
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset $m5_offset
-add_pdn_stripe -grid core -layer M8 -width 0.4 -spacing 0.4 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 0.4 -spacing 0.4 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 0.4 -spacing 0.4 -pitch 10.8 -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-# At the default pitch V6 cuts stand 34 nm apart, below the deck's 45 nm
-# (V6 spacing), and V8 cuts 57 nm apart, which the GDS wire check rejects.
-# A pitch of 0.114 um clears both.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+# At the default pitch the stack's V6 cuts stand 34 nm apart, below the
+# deck's 45 nm (V6 spacing), and its V8 cuts 57 nm apart, which the GDS wire
+# check rejects. A pitch of 0.114 um on every cut of the stack clears both.
+# Run 7's stacks of four cuts across the strap left M3 pads 0.35 um wide off
+# the track grid, and most of its 28 routing violations were a signal
+# beside such a pad. Two cuts a layer, with the middle layers' vias on their
+# tracks, halve the pads for 0.8 points more of the flow's own drop.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2 -ongrid {M3 M4 M5 M6 M7}
 
 # ==========================================================================
 # Macro grids

@@ -2,9 +2,10 @@
 # pins.tcl     Signal pin placement clear of the supply straps
 # ==========================================================================
 
-# Pins are placed once the grid exists, because the M5 straps run to the
-# south edge and the notch floor, and a pin beside a strap leaves the router
-# no legal access (run 7 left spacing violations at two south pins).
+# Pins are placed once the grid exists, because the supply stacks' M5 pads
+# on the first row's rail reach into the south pins' depth, and a pin beside
+# a pad leaves the router no legal access (run 7 left spacing violations at
+# two south pins).
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
