@@ -18,10 +18,10 @@ floorplan and budgets in the specification.
 Every figure below names the run it comes from. Run 7 is the latest
 routed run with a full sign-off run on it. That run ended SIGNOFF OPEN,
 with 23 checks passed and five open, so the block is not signed off.
-Run 7 was built on the outline from before RTL freeze and on the former
-supply grid. The outline of section 2 and the grid of section 8 are those
-that the flow builds now, and their figures will come from the next
-routed run.
+Run 7 was built on the outline from before RTL freeze, and its supply
+stacks were four cuts wide. The outline of section 2 and the grid of
+section 8 are those that the flow builds now, and their figures will
+come from the next routed run.
 
 The views are built by ``make views`` from the final database of a work
 folder (section 12), and each view is read back by the tool that uses it.
@@ -54,17 +54,19 @@ keep-out:
   LEF obstructs these layers over the whole L, except for a pocket one
   spacing wide on either side of each signal pin, to the pin's depth, so
   that the pin is reached from outside along its own layer.
-* Over the L, M8 and M9 carry the block's supply straps, which the LEF
-  gives as supply pin shapes (section 8). The top routes no signal on M8
-  or M9 over the L.
+* Over the L, M9 carries the block's supply straps, and M8 the macro
+  grids and the pads of the supply stacks. The LEF gives all of them as
+  supply pin shapes (section 8). The top routes no signal on M8 or M9
+  over the L.
 * The notch is free on every layer. The block has no cell, wire, pin or
   supply shape inside it, so the tone mapper and its routing may use the
   whole notch.
 
 The edges that carry pins (west, south and the notch floor) must stay
-reachable on M4 and M5 from outside the L. The M9 supply straps end
-9 nm beyond the south and north edges (section 8), and the top keeps
-that margin clear. The read-back of each run's LEF prints the figure.
+reachable on M4 and M5 from outside the L. The M9 supply straps have
+ended 9 nm beyond the south and north edges in the flow's floorplans, and
+the top keeps that margin clear. The read-back of each run's LEF prints
+the figure.
 
 3. Pins
 =======
@@ -227,25 +229,24 @@ Layer     Direction   Width            Pitch        Use
 ========  ==========  ===============  ===========  ==========================
 M1, M2    horizontal  0.018 um         0.54 um      followpin rails of every
                                                     row
-M5        vertical    0.12 um          10.8 um      straps over the rows,
-                                                    offset chosen from the
-                                                    row ends
-M8        horizontal  0.4 um           10.8 um      straps across the L
 M9        vertical    0.4 um           10.8 um      straps across the L, the
-                                                    block's supply pins
+                                                    block's supply pins, each
+                                                    joined to the rails below
+                                                    it by a via stack two
+                                                    cuts wide
 M5, M8    per macro   0.12 and 0.4 um  2.16 and     macro grids joining the
                                        5.4 um       SRAMs' M4 supply stripes
                                                     to M9
 ========  ==========  ===============  ===========  ==========================
 
-The VDD and VSS straps of a pair are 0.4 um apart on M8 and M9. On the
-frozen outline the flow lays the M9 straps with their west edges at
-x = 5.2 + 10.8 k um (VSS) and x = 6.0 + 10.8 k um (VDD). They run from
-9 nm below the south edge to 9 nm above the north edge, or to
-y = 118.22 um under the notch. The LEF gives every VDD and VSS shape on
-M8 and M9 as a pin shape, and the top feeds the block at the M9 straps.
-Their pitch of 10.8 um is kept so that a top-level mesh of the same pitch
-continues over the block.
+The VDD and VSS straps of a pair are 0.4 um apart. The M9 offset is
+chosen from the row ends so that no rail ends far from a stack of its
+own net, so the strap positions are those of each run's LEF. The M9
+straps run from the south edge to the north edge, or to the notch floor
+under the notch. The LEF gives every VDD and VSS shape on M8 and M9 as a
+pin shape, among them the stacks' M8 pads under the straps, and the top
+feeds the block at the M9 straps. Their pitch of 10.8 um is kept so that
+a top-level mesh of the same pitch continues over the block.
 
 Power at TT on the sustained workload is 120.6 mW, of which the macros
 take 82.5 mW, the clock 15.3 mW and leakage 1.8 mW (run 7 sign-off).
@@ -255,11 +256,11 @@ take 82.5 mW, the clock 15.3 mW and leakage 1.8 mW (run 7 sign-off).
 
 The block's static drop at TT on the workload, with every M9 pin taken
 as an ideal source, is 1.209% on VDD (8.47 mV) and 1.155% on VSS
-(8.09 mV), against 2% per rail (run 7 sign-off, former grid). The 2% is
-the block's own share. The drops of the levels of a hierarchy add, so the
-drop from the SoC's bumps to the block's M9 pins belongs to the top
-level, which must budget it separately and keep the sum within the SoC's
-limit.
+(8.09 mV), against 2% per rail (run 7 sign-off, stacks four cuts wide).
+The 2% is the block's own share. The drops of the levels of a hierarchy
+add, so the drop from the SoC's bumps to the block's M9 pins belongs to
+the top level, which must budget it separately and keep the sum within
+the SoC's limit.
 
 10. Macros
 ==========
