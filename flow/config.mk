@@ -49,6 +49,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/set_rc.tcl
 # Synthesis
 # ==========================================================================
 
+# The flow's own ABC call with the speed script maps the design in either
+# case. With the platform's adder map and Yosys's generic ABC pass as well,
+# placement had 3.9% fewer cells and 8.4% less cell area but missed setup at
+# SS by 380 ps, through 20 half adders in series that the last ABC call can
+# no longer restructure (runs/synth_settings.rst). Both stay off.
+# ABC_AREA = 0 is the flow's default and selects the speed script.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =

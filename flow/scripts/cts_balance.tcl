@@ -92,7 +92,8 @@ proc drives_tree {net} {
 }
 
 # Each branch is the input pin that is moved, the sinks whose mean arrival
-# is balanced, and whether it may move up. An SRAM branch and a register
+# is balanced, whether it may move up, and for an SRAM the registers whose
+# mean arrival it is balanced to. An SRAM branch and a register
 # alone on a trunk net only get delay, because moving them up would hang a
 # long stub on a net of the register tree.
 set branches {}
@@ -115,7 +116,24 @@ foreach inst [$block getInsts] {
       }
       set head $upper
     }
-    set branch [list [$head findITerm A] [list [$inst getName]] 0]
+    # An SRAM is balanced to the registers that launch into it, whose
+    # paths meet its 50 ps hold check
+    set data_pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] != "NULL"} {
+        lappend data_pins [get_pins [$iterm getName]]
+      }
+    }
+    set launch {}
+    foreach cell [get_fanin -to $data_pins -startpoints_only -only_cells] {
+      if {[string match {*DF*} [get_property $cell ref_name]]} {
+        lappend launch [get_full_name $cell]
+      }
+    }
+    if {[llength $launch] == 0} {
+      error "cts_balance: no register launches into [$inst getName]"
+    }
+    set branch [list [$head findITerm A] [list [$inst getName]] 0 $launch]
   } elseif {[is_register $inst]} {
     set clock_pin [$inst findITerm CLK]
     if {[$clock_pin getNet] != "NULL" && [drives_tree [$clock_pin getNet]]} {
@@ -248,8 +266,19 @@ for {set pass 1} {1} {incr pass} {
 
   set moves {}
   set worst 0.0
+  set worst_sink ""
   foreach branch $branches {
-    lassign $branch pin sinks movable
+    lassign $branch pin sinks movable launch
+    set branch_target $target
+    if {[llength $launch] > 0} {
+      set launch_arrivals {}
+      foreach name $launch {
+        if {[dict exists $arrivals $name]} {
+          lappend launch_arrivals [dict get $arrivals $name]
+        }
+      }
+      set branch_target [mean_of $launch_arrivals]
+    }
     set values {}
     foreach name $sinks {
       if {[dict exists $arrivals $name]} {
@@ -259,9 +288,10 @@ for {set pass 1} {1} {incr pass} {
     if {[llength $values] == 0} {
       continue
     }
-    set error [expr {[mean_of $values] - $target}]
+    set error [expr {[mean_of $values] - $branch_target}]
     if {abs($error) > abs($worst)} {
       set worst $error
+      set worst_sink [lindex $sinks 0]
     }
     if {abs($error) <= $::balance_tolerance} {
       continue
@@ -271,8 +301,8 @@ for {set pass 1} {1} {incr pass} {
       lappend moves [list $pin $levels $count]
     }
   }
-  puts [format "cts_balance: pass %d, ungated mean %.1f ps, worst branch %+.1f ps, %d to move" \
-    $pass $target $worst [llength $moves]]
+  puts [format "cts_balance: pass %d, ungated mean %.1f ps, worst branch %+.1f ps (%s), %d to move" \
+    $pass $target $worst $worst_sink [llength $moves]]
   set state [list $worst [llength $moves]]
   if {$pass > $::balance_passes || [llength $moves] == 0 || $state == $previous} {
     break

@@ -4,100 +4,137 @@
 
 set block [ord::get_db_block]
 
-# Leaf nets of a tree: below its buffers, down to nets that reach a register
-proc tree_leaves {net} {
-  set leaves {}
+# Tap points: the buffers and clock gates of the tree below the clock root,
+# with the net that feeds each. Other macros' branches and the trunk sinks'
+# leaves are left out, and so are registers, whose leaf nets would then
+# drive a branch.
+proc tree_taps {net} {
+  set taps {}
   set pending [list $net]
   while {[llength $pending] > 0} {
     set current [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set registers 0
     foreach iterm [$current getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
       }
-      set master [[$iterm getInst] getMaster]
-      if {[string match {BUF*} [$master getName]] || [string match {INV*} [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
-            lappend pending [$output getNet]
-          }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match {BUF*} $master] || [string match {INV*} $master]} {
+        set output [$inst getFirstOutput]
+        if {$output == "NULL" || [$output getNet] == "NULL"} {
+          continue
         }
-      } elseif {[string match {*DF*} [$master getName]]} {
-        incr registers
+        lappend pending [$output getNet]
+        if {[string match {clkbuf_macro_*} [$inst getName]] || [string match {clkbuf_trunk_*} [$inst getName]]} {
+          continue
+        }
+      } elseif {![string match {ICG*} $master]} {
+        continue
       }
-    }
-    if {$registers > 0} {
-      lappend leaves $current
+      lappend taps [list $current $inst]
     }
   }
-  return $leaves
+  return $taps
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+# Late arrival at a tap's clock input, and the mean late arrival of the
+# registers that launch into an SRAM, at SS
+proc tap_arrival {inst} {
+  set input [$inst findITerm A]
+  if {$input == "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  get_property [get_pins [$input getName]] arrival_max_rise
+}
+
+proc launch_arrival {inst} {
+  set data_pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] != "NULL"} {
+      lappend data_pins [get_pins [$iterm getName]]
     }
   }
-  return NULL
-}
-
-# Each macro gets a branch of its own from the register tree, so that it is
-# clocked with the registers that launch into it. The branch has one buffer
-# fewer than the nearest leaf buffer has below the branch point, because a
-# macro clock pin (25 fF) slows its last buffer by about one stage. With as
-# many buffers as the leaf, the macros were up to 29 ps after the registers.
-# A branch gets a buffer every 45 um, because a single wire of 135 um reached
-# its macro 60 ps after the registers at FF while the two were level at SS.
-# Each branch starts beside the buffer whose input net it shares, since a
-# long stub on that net made every other leaf on it up to 30 ps late.
-set repeater_span [expr {45 * [$block getDbUnitsPerMicron]}]
-set macro_index 0
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name net_name
-  set pin [[$block findInst $inst_name] findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set nearest NULL
-  set nearest_distance 0
-  foreach leaf [tree_leaves [$block findNet $net_name]] {
-    set leaf_buffer [driver_of $leaf]
-    if {$leaf_buffer == "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+  set total 0.0
+  set count 0
+  foreach cell [get_fanin -to $data_pins -startpoints_only -only_cells] {
+    if {![string match {*DF*} [get_property $cell ref_name]]} {
       continue
     }
-    lassign [$leaf_buffer getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest == "NULL" || $distance < $nearest_distance} {
-      set nearest $leaf_buffer
-      set nearest_distance $distance
+    foreach clock_pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $clock_pin is_clock]} {
+        set total [expr {$total + [get_property $clock_pin arrival_max_rise]}]
+        incr count
+      }
     }
   }
-  if {$nearest == "NULL"} {
-    error "cts_macro_clock: no leaf buffer under $net_name for $inst_name"
+  if {$count == 0} {
+    error "cts_macro_clock: no register launches into [$inst getName]"
   }
+  expr {$total / $count}
+}
 
-  # Branch point: the lowest ancestor of the leaf buffer from which the
-  # macro can be reached in fewer segments than the leaf has buffers below it
-  set branch $nearest
-  set depth 0
-  while {1} {
-    lassign [$branch getLocation] x y
-    set segments [expr {max(1, int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / double($repeater_span))))}]
-    set upper [driver_of [[$branch findITerm A] getNet]]
-    if {$segments <= $depth || $upper == "NULL" || ![string match BUF* [[$upper getMaster] getName]]} {
+# Each macro gets a branch of its own, tapped from a tree net near its clock
+# pin and started beside the load of that net that is tapped, so that the
+# stub on the net is no longer than those of its other loads. Buffers follow
+# every 25 um at most, and the last stands at the clock pin. Run 7 spread
+# five buffers evenly from a trunk buffer 120 um away, and the last, 43 um
+# short of the pin, gave it a 76.9 ps edge. Among the taps within 50 um,
+# the branch takes the latest whose predicted arrival, at one buffer stage
+# of 30 ps for each buffer, is still before the launching registers' mean,
+# and cts_balance.tcl delays it from there. Clock gates are taps too,
+# because the registers beside the west banks are all gated.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set dbu            [$block getDbUnitsPerMicron]
+set repeater_span  [expr {25 * $dbu}]
+set tap_radius     [expr {50 * $dbu}]
+set stage_delay    30.0
+set macro_index    0
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name net_name
+  set inst [$block findInst $inst_name]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set target [launch_arrival $inst]
+
+  set candidates {}
+  foreach tap [tree_taps [$block findNet $net_name]] {
+    lassign [[lindex $tap 1] getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set segments [expr {max(1, int(ceil($distance / double($repeater_span))))}]
+    set predicted [expr {[tap_arrival [lindex $tap 1]] + $segments * $stage_delay}]
+    lappend candidates [list $distance $predicted $segments {*}$tap]
+  }
+  if {[llength $candidates] == 0} {
+    error "cts_macro_clock: no tree net under $net_name for $inst_name"
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate distance predicted
+    if {$distance > $tap_radius && [llength $best] > 0} {
       break
     }
-    set branch $upper
-    incr depth
+    if {[llength $best] == 0} {
+      set best $candidate
+      continue
+    }
+    set best_predicted [lindex $best 1]
+    if {$predicted <= $target && ($best_predicted > $target || $predicted > $best_predicted)} {
+      set best $candidate
+    } elseif {$best_predicted > $target && $predicted < $best_predicted} {
+      set best $candidate
+    }
   }
+  lassign $best distance predicted segments parent neighbour
+  lassign [$neighbour getLocation] start_x start_y
 
-  set parent [[$branch findITerm A] getNet]
-  lassign [$branch getLocation] start_x start_y
   set net $parent
   for {set segment 0} {$segment < $segments} {incr segment} {
     set name [expr {$segment == 0 ? "clkbuf_macro_$macro_index" : "clkbuf_macro_${macro_index}_$segment"}]
-    set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
-    set fraction [expr {$segment / double($segments)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
+    set fraction [expr {$segments == 1 ? 0.0 : $segment / double($segments - 1)}]
     $buffer setLocation [expr {int($start_x + $fraction * ($pin_x - $start_x))}] \
       [expr {int($start_y + $fraction * ($pin_y - $start_y))}]
     $buffer setPlacementStatus PLACED
@@ -107,7 +144,7 @@ foreach entry $::macro_clock_pins {
     [$buffer findITerm Y] connect $net
   }
   $pin connect $net
-  puts [format "cts_macro_clock: %s on %s through %d buffers, nearest leaf buffer %.1f um away" $inst_name \
-    [$parent getName] $segments [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "cts_macro_clock: %s on %s through %d buffers, from beside %s %.1f um away, predicted %.1f ps against launch %.1f ps" \
+    $inst_name [$parent getName] $segments [$neighbour getName] [expr {$distance / double($dbu)}] $predicted $target]
   incr macro_index
 }

@@ -3,9 +3,10 @@
 # ==========================================================================
 
 # ==========================================================================
-# Macro clock pins, branch balance and scan order
+# Trunk sinks, macro clock pins, branch balance and scan order
 # ==========================================================================
 
+source [file join [file dirname [info script]] cts_trunk_sinks.tcl]
 source [file join [file dirname [info script]] cts_macro_clock.tcl]
 source [file join [file dirname [info script]] cts_balance.tcl]
 source [file join [file dirname [info script]] cts_scan_order.tcl]
@@ -21,6 +22,7 @@ detailed_placement
 # constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
+source [file join [file dirname [info script]] design_rules.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -14,8 +14,14 @@ set block [ord::get_db_block]
 # Chains as stitched
 # ==========================================================================
 
+# The stitched order is kept aside on the first pass, since scan_chains.txt
+# is written again below and a rerun of this stage must start from it
+set stitched $::env(RESULTS_DIR)/scan_chains_placed.txt
+if {![file exists $stitched]} {
+  file copy $::env(RESULTS_DIR)/scan_chains.txt $stitched
+}
 set chains [dict create]
-set order_file [open $::env(RESULTS_DIR)/scan_chains.txt]
+set order_file [open $stitched]
 foreach line [split [read $order_file] "\n"] {
   if {[regexp {^(\S+) (\S+)$} $line -> chain name]} {
     dict lappend chains $chain $name

@@ -148,3 +148,42 @@ foreach clock {clk pclk} {
     puts [format "  macros against registers: %+.1f ps" [expr {$macro_mean - $register_mean}]]
   }
 }
+
+# ==========================================================================
+# SRAM clock pins against their launching registers
+# ==========================================================================
+
+# Each SRAM's clock pin slew and latency, and the mean latency of the
+# registers that launch into its inputs, since the SRAM's 50 ps hold check
+# is met only where it is clocked no later than those
+puts "corner $corner, SRAM clock pins"
+puts [format "  %-40s %8s %9s %9s %8s %5s" instance "slew ps" "latency" "launch" "offset" regs]
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] {
+  set name [get_full_name $cell]
+  set clock_pin [get_pins $name/clk]
+  set slew [get_property $clock_pin slew_max]
+  set latency [sink_latency $clock_pin]
+  set data_pins {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $pin] ne "$name/clk"} {
+      lappend data_pins $pin
+    }
+  }
+  set launch {}
+  foreach register [get_fanin -to $data_pins -startpoints_only -only_cells] {
+    if {![string match {*DF*} [get_property $register ref_name]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        lappend launch [sink_latency $pin]
+      }
+    }
+  }
+  if {[llength $launch] == 0} {
+    error "report_clock_tree: no register launches into $name"
+  }
+  set launch_mean [mean_of $launch]
+  puts [format "  %-40s %8.1f %9.1f %9.1f %+8.1f %5d" $name $slew $latency $launch_mean \
+    [expr {$latency - $launch_mean}] [llength $launch]]
+}
