@@ -80,10 +80,16 @@ proc late_arrival {iterm} {
 # Branches
 # ==========================================================================
 
-# A net that drives tree buffers, dummy loads aside
+# A net that drives tree buffers, dummy loads aside. The leaf buffers that
+# cts_trunk_sinks.tcl adds do not count, because the registers left on
+# their input net are then leaf registers, not branches; counted, one such
+# register was delayed 80 ps past the mean.
 proc drives_tree {net} {
   foreach iterm [net_loads $net] {
     set inst [$iterm getInst]
+    if {[string match {clkbuf_trunk_*} [$inst getName]]} {
+      continue
+    }
     if {[is_tree_buffer $inst] && [[$inst getFirstOutput] getNet] != "NULL"} {
       return 1
     }
