@@ -15,13 +15,11 @@ The SoC holds four copies, one per camera. The ports, registers and reset
 behaviour are given in the interface datasheet, and the clocking,
 floorplan and budgets in the specification.
 
-Every figure below names the run it comes from. Run 7 is the latest
-routed run with a full sign-off run on it. That run ended SIGNOFF OPEN,
-with 23 checks passed and five open, so the block is not signed off.
-Run 7 was built on the outline from before RTL freeze, and its supply
-stacks were four cuts wide. The outline of section 2 and the grid of
-section 8 are those that the flow builds now, and their figures will
-come from the next routed run.
+Every figure below names the run it comes from. Run 8 is the latest
+routed run with a full sign-off run on it, on the frozen outline of
+section 2 and the grid of section 8. That run ended SIGNOFF OPEN, with 27
+checks passed and one open (hold at FF, -3.4 ps on two inputs of one
+SRAM), so the block is not signed off.
 
 The views are built by ``make views`` from the final database of a work
 folder (section 12), and each view is read back by the tool that uses it.
@@ -142,21 +140,21 @@ and are the figures to use for top-level timing.
 from its pin, with the clock gates and the thirteen SRAM clock pins as
 sinks of the register tree. The following table gives the insertion
 delay from the pin to every register and SRAM clock pin, with extracted
-parasitics, from the project's clock report on run 7.
+parasitics, from the project's clock report on run 8.
 
 ========  ======  =====================================  ==========
 Clock     Corner  Insertion delay                        Skew
 ========  ======  =====================================  ==========
-``clk``   SS      365.3 to 439.5 ps, 17,124 registers    74.2 ps
-``clk``   FF      209.0 to 263.2 ps                      54.2 ps
-``pclk``  SS      not recorded, 123 registers            3.0 ps
-``pclk``  FF      not recorded                           2.7 ps
+``clk``   SS      358.5 to 436.9 ps, 17,124 registers    78.4 ps
+``clk``   FF      201.8 to 255.6 ps                      53.8 ps
+``pclk``  SS      81.2 to 82.8 ps, 123 registers         1.6 ps
+``pclk``  FF      45.1 to 46.9 ps                        1.8 ps
 ========  ======  =====================================  ==========
 
 The registers on port paths see a narrower spread. Their arrivals lie
-within 21.3 ps of the mean at every corner (run 7 sign-off, limit
-46.3 ps). One register clock pin has a 78.1 ps edge at TT against the
-60 ps limit (run 7 sign-off, open). The Liberty models give the
+within 34.7 ps of the mean at every corner (run 8 sign-off, limit
+46.3 ps). The slowest clock pin edge at TT is 26.3 ps against the 60 ps
+limit (run 8 sign-off). The Liberty models give the
 insertion delay as minimum and maximum clock tree paths at each corner,
 for the top's clock tree to balance against.
 
@@ -194,7 +192,7 @@ assert and release the resets at any time.
 
 The block has full scan in eight chains, stitched by location and
 reordered by clock-tree leaf. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The following table gives the chains of run 7.
+``scan_out[i]``. The following table gives the chains of run 8.
 
 =======  ========  ==================================================
 Chains   Clock     Length
@@ -203,7 +201,7 @@ Chains   Clock     Length
 7        ``pclk``  117 flip-flops
 =======  ========  ==================================================
 
-The 17,236 flip-flops are SDFH cells, whose scan path runs through the
+The 17,239 flip-flops are SDFH cells, whose scan path runs through the
 inverting output, so a chain of odd length returns its data inverted.
 The chain order is delivered with the views (section 12).
 
@@ -212,9 +210,9 @@ and opens every clock gate, with ``clk`` and ``pclk`` at 10 ns (100 MHz).
 ``scan_en`` changes only between shift and capture, at least ten ``clk``
 and two ``pclk`` periods ahead of the next active edge. The reset
 synchronizers and the other synchronizers' first stages are not on the
-chains. At-speed capture is timed in ``func``. In run 7's sign-off the
-shift setup slack at SS is +4.42 ns, and the project's scan shift
-simulation passes all eight chains of run 7's final netlist.
+chains. At-speed capture is timed in ``func``. In run 8's sign-off shift
+setup is met at every corner, and the project's scan shift simulation
+passes all eight chains of run 8's final netlist.
 
 8. Supplies and power
 =====================
@@ -248,15 +246,14 @@ pin shape, among them the stacks' M8 pads under the straps, and the top
 feeds the block at the M9 straps. Their pitch of 10.8 um is kept so that
 a top-level mesh of the same pitch continues over the block.
 
-Power at TT on the sustained workload is 120.6 mW, of which the macros
-take 82.5 mW, the clock 15.3 mW and leakage 1.8 mW (run 7 sign-off).
+Power at TT on the sustained workload is 120.78 mW (run 8 sign-off).
 
 9. Static IR drop
 =================
 
 The block's static drop at TT on the workload, with every M9 pin taken
-as an ideal source, is 1.209% on VDD (8.47 mV) and 1.155% on VSS
-(8.09 mV), against 2% per rail (run 7 sign-off, stacks four cuts wide).
+as an ideal source, is 0.97% on VDD (6.8 mV) and 1.78% on VSS
+(12.5 mV), against 2% per rail (run 8 sign-off).
 The 2% is the block's own share. The drops of the levels of a hierarchy
 add, so the drop from the SoC's bumps to the block's M9 pins belongs to
 the top level, which must budget it separately and keep the sum within
@@ -267,7 +264,7 @@ the SoC's limit.
 
 The block contains the macros of the following table. The 256x256 shape
 that the memory release withdrew is absent from the macro list, the
-netlists, the database and the GDS (run 7).
+netlists, the database and the GDS (run 8).
 
 ==================  =====  ===============  =========================================
 Macro               Count  Size             Instances
@@ -291,7 +288,7 @@ and are estimates:
 
 * Every timing figure of a path that starts or ends at an SRAM, which
   sign-off derates by 10% at every corner. Among them are the setup
-  slack at SS, run 7's hold misses at FF, and the port timing wherever an
+  slack at SS, run 8's hold misses at FF, and the port timing wherever an
   SRAM lies on the path.
 * The macros' power, taken as 3.5 mW per fakeram_256x128 and 1 mW for
   the fakeram7_128x64, and with it the total power and the IR drop.

@@ -30,6 +30,11 @@ Run    Stage reached        WNS ps  TNS ns      Hold ps   Overflow   DRC       C
 7      detailed route       n/a     n/a         n/a       n/a        killed    103,432  run7_routed.rst
                                                                      (pass 7)
 7      detailed route       +0.8    0.00        -5.7      n/a        28        103,432  run7_routed.rst
+trial  detailed placement   -380.0  -40.43      -8.5      not run    not run   91,356   synth_settings.rst
+8      detailed placement   -123.7  -7.53       -7.5      not run    not run   95,597   run8_routed.rst
+8      clock tree           +0.6    0.00        met       n/a        not run   n/a      run8_routed.rst
+8      global route         +0.3    0.00        met       0          not run   104,505  run8_routed.rst
+8      detailed route       +15.1   0.00        -6.8      n/a        0         104,505  run8_routed.rst
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 
 Run 1 used the first integrated RTL with ``WT_ENTRIES`` = 64. Run 2 used
@@ -54,3 +59,12 @@ M9 offset of commit 890108c, and carries the full sign-off run
 of memory in an eighth pass and was repeated with seven passes. Cell
 counts from run 6 on are of placed standard cells without taps, end caps
 and fill.
+
+The trial row synthesized and placed the frozen RTL with the platform's
+adder map and Yosys's generic ABC pass (``synth_settings.rst``). Run 8
+is the first closure run, on the frozen outline of 354.78 x 236.52 um,
+with the supply grid of commit c3d2960 and the clock tree of commit
+7594233 (``run8_routed.rst``). Its placement row is before the tree,
+with ideal clocks, after the fanout repair's 780 buffers; its detailed
+route row is the flow's final report, and its sign-off run is in
+``signoff.csv``.
