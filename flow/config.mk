@@ -98,9 +98,12 @@ export PLACE_DENSITY = 0.60
 # extraction read up to 3% more slew on long nets than the flow's did
 export SLEW_MARGIN = 10
 
-# Fanout bound for repair after placement and after global routing
-export PRE_RESIZE_TCL       = $(FLOW_DIR)/scripts/design_rules.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/design_rules.tcl
+# Fanout bound for repair after placement and after global routing; at
+# global routing the SRAM inputs' hold margin is raised for the repair and
+# taken back before the stage's SDC is written (macro_hold.tcl)
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/scripts/design_rules.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/grt_post.tcl
 
 # Scan chains are stitched by location once global placement has placed
 # every flip-flop
@@ -121,6 +124,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN      = 10
+# Extra hold margin at the SRAM inputs for the repairs after the tree and
+# after global routing (macro_hold.tcl: run 8 lost 13.4 to 16.8 ps there
+# between estimated and routed wires)
+export MACRO_HOLD_MARGIN      = 15
 
 # ==========================================================================
 # Routing

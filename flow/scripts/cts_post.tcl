@@ -30,6 +30,10 @@ estimate_parasitics -placement
 # Setup and hold repair at both corners
 # ==========================================================================
 
+# The SRAM inputs carry extra hold margin for this repair (macro_hold.tcl)
+source [file join [file dirname [info script]] macro_hold.tcl]
+macro_hold_on
 repair_timing_helper
+macro_hold_off
 detailed_placement
 check_placement -verbose

@@ -24,6 +24,8 @@
 #      works on the violations that the run's detailed route left);
 #   5. fill and supply connections laid again; the flow's final report
 #      then extracts and times the result.
+# A round that changes no cell and moves no clock pin writes the input
+# database on unchanged as 6_1_fill.odb, without routing.
 #
 # ECO_SETUP_MARGIN setup margin in ps (default 3)
 # ECO_HOLD_MARGIN  hold margin in ps (default 5)
@@ -216,6 +218,15 @@ eco_report repaired
 
 if {!$do_route} {
   puts "eco: ECO_ROUTE=0, stopping before routing; nothing written"
+  exit
+}
+
+# A round that changed no cell and moved no clock pin leaves the routed
+# database as it was: it is passed on unchanged, without routing again
+if {[llength $changed] == 0 && [dict size $clock_nets] == 0} {
+  puts "eco: no cell changed and no clock pin moved; the routed database passes on unchanged"
+  file copy -force $::env(RESULTS_DIR)/6_0_eco_in.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_0_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
 }
 
