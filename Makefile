@@ -82,11 +82,12 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# The sign-off command on the ECO's result, in both modes in one call. The
-# command exits 0 on SIGNOFF OPEN too, so only SIGNOFF PASS passes here.
+# The sign-off command on the ECO's result, in both modes in one call, its
+# figures written to runs/signoff.csv. The command exits 0 on SIGNOFF OPEN
+# too, so only SIGNOFF PASS passes here.
 SIGNOFF_OUT ?= build/signoff/full
 signoff-run:
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	set -o pipefail; signoff run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(ECO_WORK)) \
-		-j $(FLOW_THREADS) --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).txt
+		-j $(FLOW_THREADS) --record --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).txt
 	grep -q "SIGNOFF PASS" $(SIGNOFF_OUT).txt || { echo "signoff-run: not signed off"; exit 1; }
