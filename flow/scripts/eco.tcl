@@ -19,9 +19,10 @@
 #      repaired with ECO_SETUP_MARGIN ps at SS, then hold with
 #      ECO_HOLD_MARGIN ps at SS and FF and setup kept at 0 ps;
 #   3. the new buffers legalised with every other cell locked;
-#   4. the wires of each net with a new or resized cell destroyed and routed
-#      again (incremental global route, then detailed route, which also
-#      works on the violations that the run's detailed route left);
+#   4. the wires of each net with a new or resized cell destroyed and its
+#      guides laid again (incremental global route); then every other
+#      signal wire is destroyed, keeping its guides, and the block is
+#      routed again in detail as the flow's route stage routes it;
 #   5. fill and supply connections laid again; the flow's final report
 #      then extracts and times the result.
 # A round that changes no cell and moves no clock pin writes the input
@@ -252,6 +253,24 @@ foreach {name net} $nets {
 puts "eco: [dict size $nets] nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Every other signal wire is destroyed too, keeping its guides, and the
+# whole block is routed again from the guides, as in the flow's route
+# stage. Run 9's round routed only the changed nets over the kept wires:
+# its router passes stayed at 882 and 825 violations (M1 and M2 spacing
+# across the block), and 40% into the third pass it stopped with DRT-1231
+# (no access point) on u_stripe_writer.in_data[19]'s D pin, on a net that
+# the round had not touched.
+set others 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr others
+  }
+}
+puts "eco: $others more signal wires destroyed; the block is routed again from its guides"
 
 set args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1]
 foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
