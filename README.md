@@ -181,9 +181,9 @@ in the requirements was served, so none stands in for another.
 | `make formal` | Equivalence proofs of the two surviving mutants, each with a non-equivalent mutant that must fail (about 4 minutes) |
 | `make place` | Synthesis, floorplan and placement in `build/hdr_engine` |
 | `make cts`, `make route`, `make final` | Clock tree, routing, and fill, final report and GDS (with the withdrawn-shape check on every view) |
-| `make eco` | One ECO round on `FLOW_WORK`'s routed database into `ECO_WORK`: extraction in its own session, slow clock pins moved or buffered, setup then hold repair, legalisation of the new cells only, reroute of the changed nets, final report and GDS (needs about 34 GB) |
+| `make eco` | One ECO round on `FLOW_WORK`'s routed database into `ECO_WORK`: extraction in its own session, slow clock pins moved or buffered, setup then hold repair, legalisation of the new cells only, new guides for the changed nets and a detailed route of the whole block from its guides, final report and GDS (needs about 36 GB). A round that changes nothing passes the routed database on unchanged |
 | `make signoff` | The sign-off run from a clean checkout: empties `FLOW_WORK` and `ECO_WORK`, builds to the GDS (`make final`), runs the ECO round (`make eco`), then `make signoff-run`, `make scan`, `make xcheck`, `make final-checks` and `make withdrawn-check` on the ECO's result. Every check runs even when one fails, and the run fails at the end with the list of failed steps. `FLOW_THREADS` (default 6) sets the thread count. It takes about three to four hours and needs about 36 GB |
-| `make signoff-run` | The sign-off command on `ECO_WORK`'s result, in both modes in one call, into `build/signoff/full` (`SIGNOFF_OUT`); it fails unless the verdict is SIGNOFF PASS |
+| `make signoff-run` | The sign-off command on `ECO_WORK`'s result, in both modes in one call, into `build/signoff/full` (`SIGNOFF_OUT`), with its figures written to `runs/signoff.csv`; it fails unless the verdict is SIGNOFF PASS |
 | `make views` | The hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode) from `VIEWS_WORK`'s routed database (default `build/eco`) into `build/views`, each read back, and the Liberty models checked against the netlist with its SPEF to 1 ps |
 | `make grid-drop` | The flow's own drop analysis of a database's supply grid, as laid or laid again by the current `pdn.tcl`, for grid comparisons |
 | `make pdn-relay` | Lays the supply grid again on a globally routed database into `RELAY_WORK` (vias only) |
