@@ -104,3 +104,81 @@ same flow database::
 A first attempt was killed by the kernel for memory 1 minute into
 detailed routing, while the sign-off run of section 3 used the rest of
 the machine; it was restarted alone.
+
+5. The ECO round at commit b696e18
+==================================
+
+Run alone, the round read the same figures (setup +11.53 ps, hold +0.15
+ps, 60 endpoints inside 5 ps), moved no clock pin, inserted the same 58
+hold buffers (hold +5.03 ps before routing), destroyed the 116 changed
+nets' wires and the other 105,465 signal wires, and routed the block in
+54 min (36.6 GB peak): 21,456, 1,804, 882, 1 and 0 violations in passes
+0 to 4. The flow's final report on the result read setup +10.86 ps and
+cell area 33,057.0 um2 with 105,162 standard cells; the round with its
+report and GDS took 68 minutes.
+
+The steps of ``make signoff`` after the ECO were then run on its result,
+each as ``make signoff`` runs it::
+
+   make signoff-run ECO_WORK=build/eco FLOW_THREADS=10 SIGNOFF_OUT=build/signoff/full
+   make scan SCAN_NETLIST=build/eco/.../6_final.v SCAN_CHAINS=build/eco/.../scan_chains.txt
+   make xcheck
+   make final-checks FLOW_WORK=build/eco FLOW_THREADS=2
+   make withdrawn-check FLOW_WORK=build/eco
+
+All five passed.
+
+6. Sign-off
+===========
+
+``make signoff-run`` (``runs/signoff_run9.txt``, figures in
+``runs/signoff.csv`` by ``--record``): **SIGNOFF PASS**, 28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record N/A (the kit
+has no antenna rules; nothing of the other kinds is listed; the record's
+figures were written, not compared).
+
+========================================  ======================  ======================
+Figure                                    Run 8 (sign-off)        Run 9 after ECO
+========================================  ======================  ======================
+Setup at SS                               +15.1 ps                +10.9 ps
+Hold at FF                                -3.4 ps (2 endpoints)   +3.2 ps
+Hold at SS / TT                           n/a                     +7.3 ps / +8.2 ps
+Clock pin slew at TT                      26.3 ps                 39.1 ps (limit 60)
+Port registers from the mean, SS          34.7 ps                 29.4 ps (limit 46.3)
+IR drop VDD / VSS                         0.97% / 1.78%           0.946% / 1.821%
+Power at TT on the workload               120.78 mW               120.8 mW
+Routing violations, LVS                   0, pass                 0, pass
+DRC (173 of 864 windows)                  pass                    pass
+Coverage lines / branches                 99.49% / 98.98%         99.49% / 98.98%
+Mutants all / control                     96.7% / 95.0%           96.7% / 95.0%, both
+                                                                  survivors now proved
+                                                                  equivalent by sign-off
+========================================  ======================  ======================
+
+The project's checks on the ECO's result: ``make scan`` passed (8
+chains, 12,934 shift cycles; the broken copy fails), ``make xcheck``
+passed, ``make final-checks`` passed (utilization 52.53% of the L's
+62,934 um2, 5.8% SLVT, 105,162 standard cells; clock insertion at SS
+357.4 to 437.2 ps, skew 79.8 ps, at FF 200.7 to 255.6 ps, skew 54.9 ps;
+SRAM clock pins 15.1 to 37.1 ps of slew at FF, -12.8 to +21.5 ps from
+their launching registers at FF, strip buffer 0 bank 2 still the
+latest), and ``make withdrawn-check`` passed. The layout picture is
+``run9_final_routing.png``.
+
+7. What this run does not show
+==============================
+
+- It is not one ``make signoff`` call from a clean checkout of one
+  commit. The flow to the GDS is ``make signoff``'s own, from a clean
+  clone of e6e3b7a; the ECO round and the steps after it ran on that
+  build with ``eco.tcl`` of commit b696e18 and without the pending row
+  (547e0f8). Between e6e3b7a and the landing commit, no file that the flow
+  to the GDS reads has changed (``flow/scripts/eco.tcl``, the pending
+  file, the README and ``runs/`` changed). A single ``make signoff`` at the
+  landing commit was not run: it needs about 3.5 hours alone on the
+  machine.
+- Hold at FF is met by 3.2 ps after the ECO round and was met by 0.148 ps
+  before it, on register paths. The SRAM inputs, which failed in runs 7
+  and 8, are no longer the worst endpoints.
+- The hand-off views (``make views``) and ``doc/integration.rst`` still
+  give run 8's figures; they were not rebuilt from run 9.

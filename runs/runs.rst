@@ -37,6 +37,7 @@ trial  detailed placement   -380.0  -40.43      -8.5      not run    not run   9
 8      detailed route       +15.1   0.00        -6.8      n/a        0         104,505  run8_routed.rst
 9      global route         +0.4    0.00        met       0          not run   105,104  run9_signoff.rst
 9      detailed route       +11.5   0.00        +0.1      n/a        0         105,104  run9_signoff.rst
+9      ECO round            +10.9   0.00        +3.2      n/a        0         105,162  run9_signoff.rst
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 
 Run 1 used the first integrated RTL with ``WT_ENTRIES`` = 64. Run 2 used
@@ -76,4 +77,5 @@ SRAM inputs' own hold margin (``run9_signoff.rst``). Its detailed route
 row is sign-off's on the flow's routed database (hold +0.148 ps at FF);
 the flow's final report, whose ``read_spef`` names no corner, read
 -1.71 ps there, and the ECO round, which reads the parasitics for each
-corner, read +0.15 ps.
+corner, read +0.15 ps. Its ECO row is sign-off's on the round's result
+(SIGNOFF PASS, ``signoff_run9.txt``).
