@@ -11,7 +11,7 @@ banks (in place of the withdrawn 256x256 shape) and one fakeram7_128x64
 pose track, on an L-shaped floorplan whose top-right quarter is left to the
 tone mapper.
 
-![Routed layout, run 8](runs/run8_final_routing.png)
+![Routed layout, run 9 after the ECO round](runs/run9_final_routing.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the old-to-new bank map is `doc/bank_map.rst`, the
@@ -20,102 +20,102 @@ integration is `doc/integration.rst`.
 
 ## Status
 
-The block is **not signed off**. Run 8 (`runs/run8_routed.rst`) is the
-first closure run on the frozen RTL (commit 7f8de1b) and the frozen
-outline (354.78 x 236.52 um), with the supply grid of commit c3d2960 and
-the clock tree of commit 7594233, routed to the GDS with zero routing
-violations. Its full sign-off run, in one call in both modes (`func`,
-`shift`) at SS, TT and FF, is recorded in `runs/signoff.csv` and
-`runs/signoff_run8.txt`:
+The block is **signed off** on run 9's database (`runs/run9_signoff.rst`):
+`signoff run` in both modes (`func`, `shift`) at SS, TT and FF gives
+**SIGNOFF PASS**, 28 checks passed and six N/A (antenna: the kit has no
+antenna rules; frozen, rebuilt, levels, faults: nothing of the kind is
+listed; record: the figures were written, not compared). The record is
+`runs/signoff_run9.txt` and `runs/signoff.csv`.
 
-    signoff run signoff/hdr_engine.toml -D work=build/run8 -j 12 --record
+How run 9 was made: `make signoff FLOW_THREADS=10` from a clean clone of
+commit e6e3b7a built the design from synthesis to the GDS with zero
+routing violations; its ECO round then stopped in detailed routing
+(DRT-1231), so that call failed. The ECO round was changed to route the
+whole block again from its guides (commit b696e18) and was run on the same
+build, followed by the remaining steps of `make signoff`
+(`make signoff-run`, `scan`, `xcheck`, `final-checks`,
+`withdrawn-check`), each of which passed. No file that the flow to the
+GDS reads differs between e6e3b7a and the commit that holds these
+records. A single `make signoff` call from a clean checkout has **not**
+yet given SIGNOFF PASS end to end; that run is open (below).
 
-The verdict is SIGNOFF OPEN: 27 checks pass, six are N/A (antenna: the kit
-has no antenna rules; frozen, rebuilt, levels, faults: nothing of the kind
-is listed; record: the figures were written, not compared), and one is
-open and stands in `signoff/pending`: `slack`, hold at FF -3.4 ps on 2 of
-36,297 endpoints, both inputs of the SRAM of strip buffer 0, bank 2. Run 8
-was built stage by stage in one work folder, not by `make signoff` from a
-clean checkout, and the ECO round was not run on it.
-
-Figures below come from run 8 and its sign-off run unless a source says
-otherwise. Bench, coverage and mutant figures are on the RTL of commit
-7f8de1b.
+Figures below come from run 9 after the ECO round and its sign-off run
+unless a source says otherwise. Bench, coverage and mutant figures are on
+the RTL of commit 7f8de1b.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | +15.1 ps | run 8 sign-off | met |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | -3.4 ps at FF on 2 of 36,297 endpoints, func and shift (`u_strip_buffer_0.coord_slot[2]` to `u_bank_2.u_ram/addr_in[5]`) | run 8 sign-off | open |
-| Clock pin slew at TT | <= 60 ps | 26.3 ps worst | run 8 sign-off | met |
-| Slew, capacitance, fanout | Liberty (320 ps) | no violation | run 8 sign-off | met |
-| Port registers' clock arrival | within 5% of the period of the mean | 34.7 ps (limit 46.3 ps) | run 8 sign-off | met |
-| Sample latency | <= 6 cycles | 6 cycles, every alignment | run 8 sign-off (bench `align`) | met |
-| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | run 8 sign-off (bench `workload`) | met |
-| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 1.00803e+07 | run 8 sign-off (goal `frame_cycles`) | met |
-| Die area (frozen outline) | 83,720 to 84,560 um2 | 83,912.6 um2 (354.78 x 236.52 um) | run 8 sign-off (goal `die_area_um2`) | met |
-| SLVT share of cells | <= 28% | 5.8% of 104,505 standard cells | run 8 (`make final-checks`) | met |
-| Static IR drop per rail | <= 2% | VDD 0.97% (6.8 mV), VSS 1.78% (12.5 mV); 120.78 mW at TT on the workload | run 8 sign-off | met |
-| fakeram7_256x256 anywhere | none | absent from macro list, netlists, DEF, database and GDS | run 8 (`make withdrawn-check`) | met |
-| Utilization over the L | 52% (within 3 points) | 52.45% (33,007.4 um2 without fill over 62,934.4 um2) | run 8 (`make final-checks`) | met |
-| Synthesized cells | 50,000 planned, 100,000 locked bound | 96,804 | run 8 sign-off (`size`) | within bound |
-| Clock insertion and skew, all registers and SRAM clock pins (extracted) | reported | SS 358.5 to 436.9 ps, skew 78.4 ps; FF 201.8 to 255.6 ps, skew 53.8 ps; SRAMs -15.3 to +18.8 ps from their launching registers at FF | run 8 (`make final-checks`) | reported |
-| Detailed routing | no violation | 0 | run 8 sign-off | met |
-| LVS | clean | pass (no device extraction in the kit; metal traced to pins) | run 8 sign-off | met |
-| DRC | no violation beyond a stock block's classes | 0 (the deck ran on 173 of 864 windows) | run 8 sign-off | met on the windows run |
-| Scan shift, every chain of the final netlist | pass | 8 chains pass; a broken copy fails on chains 2 and 5 | run 8 (`make scan`) | met |
-| Four-state run from reset | no control output unknown | 3,302 `clk` and 609 `pclk` edges, none unknown | `make xcheck`, RTL of 7f8de1b | met |
-| Line and branch coverage | >= 90% | 99.49% and 98.98%, no exclusion | run 8 sign-off | met |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%; both survivors proven equivalent by `make formal` | run 8 sign-off | met |
+| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | +10.9 ps | run 9 sign-off | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +3.2 ps at FF, +7.3 ps at SS, +8.2 ps at TT, func and shift | run 9 sign-off | met |
+| Clock pin slew at TT | <= 60 ps | 39.1 ps worst | run 9 sign-off | met |
+| Slew, capacitance, fanout | Liberty (320 ps) | no violation | run 9 sign-off | met |
+| Port registers' clock arrival | within 5% of the period of the mean | 29.4 ps (limit 46.3 ps) | run 9 sign-off | met |
+| Sample latency | <= 6 cycles | 6 cycles, every alignment | run 9 sign-off (bench `align`) | met |
+| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | run 9 sign-off (bench `workload`) | met |
+| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 1.008e+07 | run 9 sign-off (goal `frame_cycles`) | met |
+| Die area (frozen outline) | 83,720 to 84,560 um2 | 83,912.6 um2 (354.78 x 236.52 um) | run 9 sign-off (goal `die_area_um2`) | met |
+| SLVT share of cells | <= 28% | 5.8% of 105,162 standard cells | run 9 (`make final-checks`) | met |
+| Static IR drop per rail | <= 2% | VDD 0.946% (6.6 mV), VSS 1.821% (12.7 mV); 120.8 mW at TT on the workload | run 9 sign-off | met |
+| fakeram7_256x256 anywhere | none | absent from macro list, netlists, DEF, database and GDS | run 9 (`make withdrawn-check`) | met |
+| Utilization over the L | 52% (within 3 points) | 52.53% of 62,934 um2 | run 9 (`make final-checks`) | met |
+| Synthesized cells | 50,000 planned, 100,000 locked bound | 96,804 | run 9 sign-off (`size`) | within bound |
+| Clock insertion and skew, all registers and SRAM clock pins (extracted) | reported | SS 357.4 to 437.2 ps, skew 79.8 ps; FF 200.7 to 255.6 ps, skew 54.9 ps; SRAMs -12.8 to +21.5 ps from their launching registers at FF | run 9 (`make final-checks`) | reported |
+| Detailed routing | no violation | 0 | run 9 sign-off | met |
+| LVS | clean | pass (no device extraction in the kit; metal traced to pins) | run 9 sign-off | met |
+| DRC | no violation beyond a stock block's classes | 0 (the deck ran on 173 of 864 windows) | run 9 sign-off | met on the windows run |
+| Scan shift, every chain of the final netlist | pass | 8 chains pass; a broken copy fails | run 9 (`make scan`) | met |
+| Four-state run from reset | no control output unknown | none unknown | run 9 (`make xcheck`), RTL of 7f8de1b | met |
+| Line and branch coverage | >= 90% | 99.49% and 98.98%, no exclusion | run 9 sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%; the two survivors proved equivalent by sign-off and by `make formal` | run 9 sign-off | met |
 
 ## Closed and open
 
-Closed in run 8, each at its cause in the scripts that build the
-database (`runs/run8_routed.rst`): the routing violations and LVS shorts
-(supply stacks two cuts wide with their middle vias on the routing
-tracks, and signal pins placed after the grid, clear of its shapes; the
-grid's cuts above V1 fell from 487,501 to 292,979); the clock pin slew
-(registers far from their clock driver get a leaf of their own); the slew
-at FF (a fanout bound of 40 and a 10% slew margin in repair); and the SRAM
-clock branches (tapped near each pin, last buffer at the pin, balanced to
-the launching registers: SRAM clock slews 15.7 to 40.9 ps, against 76.9 ps
-in run 7). `make signoff` now rebuilds from a clean checkout to the GDS,
-runs the ECO round, the sign-off command and every project check, and
-fails unless the verdict is SIGNOFF PASS. CI judges placement, coverage
-and the goals on its own placed database. `make views` builds and reads
-back every hand-off view. The synthesis settings were compared with the
-platform's (`runs/synth_settings.rst`: 8.4% less cell area but setup
--380 ps at placement), and the project's are kept.
+Closed in run 9: hold at FF on the SRAM inputs. The flow's repairs after
+the tree and after global routing now give the SRAM inputs 15 ps of hold
+margin over the registers' 10 ps (`flow/scripts/macro_hold.tcl`), because
+run 8 lost 13.4 to 16.8 ps there between estimated and routed wires. The
+flow's own routed database then met hold in sign-off (+0.148 ps at FF, on
+a register path), and the ECO round added 58 hold buffers for its 5 ps
+margin (+3.2 ps after it). The ECO round now routes the whole block again
+from its guides after its repair, since routing only the changed nets
+over the kept wires did not converge and stopped with DRT-1231. Closed
+earlier, in run 8: routing violations and LVS shorts, clock pin slew,
+slew at FF, and the SRAM clock branches (`runs/run8_routed.rst`).
 
 Open:
-- Hold at FF at the SRAM of strip buffer 0, bank 2 (-3.4 ps on
-  `addr_in[5]` and one other input). Its clock arrives 18.8 ps after
-  its launching registers at FF, because no tree net within 50 um of its
-  clock pin is early enough and the balance can only delay an SRAM. The
-  ECO round (`make eco`) repairs hold after routing but has no routed
-  result yet; its router pass over the whole design needs about 34 GB, so
-  it must run alone.
-- No `make signoff` run from a clean checkout has been made. Run 8 was
-  built stage by stage, with placement and clock-tree stages repeated in
-  its work folder where their scripts changed.
-- Release 1.0 has not been made (below).
+- One `make signoff` call from a clean checkout of the landing commit,
+  with SIGNOFF PASS end to end, has not been run; run 9's pass comes from
+  `make signoff`'s build of e6e3b7a and its later steps run on that build
+  after the ECO fix (Status). It takes about 3.5 hours alone on the
+  machine.
+- Release 1.0 (below).
+- The hand-off views and `doc/integration.rst` give run 8's figures and
+  were not rebuilt from run 9.
 
 Noticed and left as they are:
-- The VSS drop is 1.78%, up from 1.155%, with the narrower stacks: 0.22
-  points under the limit.
+- Hold at FF is met by 3.2 ps, and the flow's own routed database met it
+  by 0.148 ps before the ECO round; the margin is thin.
+- The VSS drop is 1.821%, 0.18 points under the limit.
 - The DRC deck ran on a random 173 of 864 windows, as sign-off draws
   them; the rest were not run.
-- Sign-off still counts the two equivalent mutants as survived, because
-  its own proof of each is undecided within its time limit.
+- The ECO round's whole-block reroute needs about 37 GB and 54 minutes at
+  10 threads; run beside a sign-off run, it was killed by the kernel for
+  memory.
+- The flow's final report reads its parasitics with one `read_spef` that
+  names no corner, and read hold -1.71 ps where sign-off and the ECO
+  round, which read them per corner, read +0.15 ps.
 - The Liberty models written by `make views` use one clock-to-output
   value per edge for setup and hold; the earliest output arrival on the
-  netlist is up to 24.4 ps (SS) before the model's, on `sin_ready`. The
-  check prints this and does not fail on it.
+  netlist is up to 24.4 ps (SS) before the model's, on `sin_ready` (run
+  8). The check prints this and does not fail on it.
 - A `presetn` pulse shorter than the specified minimum can leave the
   register crossing's `clk` side out of reset with a stale request
   toggle, which it then takes as a new request (found by the mutant
   proof's reset assumption; outside the specification's reset minimum).
 - Registers moved onto a new leaf arrive one buffer later than those
   left on their old leaf, and the balance does not see the new leaves.
+  Strip buffer 0 bank 2's SRAM is still clocked 21.5 ps after its
+  launching registers at FF.
 
 The two surviving mutants are both proven equivalent by `make formal`
 (`tests/formal/`). The first, bit 6 of the merge's
@@ -154,15 +154,16 @@ The integration datasheet is `doc/integration.rst`.
 
 ## Release 1.0
 
-Release 1.0 has not been made. It waits for a `make signoff` run from a
-clean checkout of the release commit, with the ECO round, and for
-`signoff run signoff/hdr_engine.toml --release` on the same build. No
-commit is tagged `v1.0`. The best routed database so far is run 8's,
-which is not signed off: hold at FF misses by 3.4 ps on two inputs of
-one SRAM, and every other check passes.
+Release 1.0 has not been made, and no commit is tagged `v1.0`. It waits
+for one `make signoff` call from a clean checkout of the release commit
+that gives SIGNOFF PASS end to end, and for
+`signoff run signoff/hdr_engine.toml --release` on the same build. The
+best database so far is run 9's after the ECO round, which is signed off
+(Status).
 
-Figures in this file come from run 8, built from the scripts of commit
-7594233; the sign-off run's record is `runs/signoff_run8.txt`.
+Figures in this file come from run 9: the flow built by `make signoff`
+from commit e6e3b7a, the ECO round and the later steps with the scripts
+of commit b696e18. The sign-off run's record is `runs/signoff_run9.txt`.
 
 ## Building and testing
 
