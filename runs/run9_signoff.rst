@@ -180,5 +180,10 @@ latest), and ``make withdrawn-check`` passed. The layout picture is
 - Hold at FF is met by 3.2 ps after the ECO round and was met by 0.148 ps
   before it, on register paths. The SRAM inputs, which failed in runs 7
   and 8, are no longer the worst endpoints.
-- The hand-off views (``make views``) and ``doc/integration.rst`` still
-  give run 8's figures; they were not rebuilt from run 9.
+- ``doc/integration.rst`` still gives run 8's figures. The hand-off views
+  were rebuilt from the ECO round's result (``make views
+  VIEWS_WORK=build/eco FLOW_THREADS=3``) and each read back: GDS in
+  KLayout with 12 fakeram_256x128 and 1 fakeram7_128x64, LEF in OpenROAD,
+  LVS netlist, netlist with SPEF and each mode's SDC in OpenSTA, and the
+  Liberty models against the netlist and SPEF, worst difference 0.001 ps
+  at SS, TT and FF (tolerance 1 ps).

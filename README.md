@@ -89,8 +89,10 @@ Open:
   after the ECO fix (Status). It takes about 3.5 hours alone on the
   machine.
 - Release 1.0 (below).
-- The hand-off views and `doc/integration.rst` give run 8's figures and
-  were not rebuilt from run 9.
+- `doc/integration.rst` gives run 8's figures and was not updated to
+  run 9. The hand-off views were rebuilt from run 9's ECO result by
+  `make views` and each read back (Liberty models against the netlist
+  and SPEF within 0.001 ps at SS, TT and FF).
 
 Noticed and left as they are:
 - Hold at FF is met by 3.2 ps, and the flow's own routed database met it
@@ -106,8 +108,8 @@ Noticed and left as they are:
   round, which read them per corner, read +0.15 ps.
 - The Liberty models written by `make views` use one clock-to-output
   value per edge for setup and hold; the earliest output arrival on the
-  netlist is up to 24.4 ps (SS) before the model's, on `sin_ready` (run
-  8). The check prints this and does not fail on it.
+  netlist is up to 24.6 ps (SS) before the model's, on `sin_ready` (run
+  9; 16.8 ps at TT, 12.7 ps at FF). The check prints this and does not fail on it.
 - A `presetn` pulse shorter than the specified minimum can leave the
   register crossing's `clk` side out of reset with a stale request
   toggle, which it then takes as a new request (found by the mutant
@@ -142,14 +144,14 @@ The integration datasheet is `doc/integration.rst`.
 
 | Item | Where it is, or what builds it | Run |
 |---|---|---|
-| GDS | `build/views/hdr_engine.gds`, the flow's merged `6_final.gds`, by `make views` | run 8 (`make views VIEWS_WORK=build/run8`, built and read back; no ECO round yet) |
-| Abstract (LEF) | `build/views/hdr_engine.lef`, by `make views` | run 8 (built and read back; no ECO round yet) |
-| Netlist | `build/views/hdr_engine.v` (logical) and `build/views/hdr_engine_lvs.v` (physical cells and supplies), by `make views` | run 8 (built and read back; no ECO round yet) |
-| SDC | `build/views/hdr_engine_func.sdc` and `hdr_engine_shift.sdc`, written from `flow/constraints/` by `make views` | run 8 |
-| Extracted timing: SPEF | `build/views/hdr_engine_{SS,TT,FF}.spef`, extracted from the routed database by `make views` | run 8 (built and read back; no ECO round yet) |
-| Extracted timing: Liberty | `build/views/hdr_engine_{SS,TT,FF}.lib`, `func` mode, one session a corner, checked against the netlist and SPEF to 1 ps by `make views` | run 8 (built and read back; no ECO round yet) |
-| Scan chain order | `build/views/scan_chains.txt`, by `make views` | run 8 |
-| Macro-placement script | `flow/scripts/macro_place.tcl` (committed) | runs 1 to 8 |
+| GDS | `build/views/hdr_engine.gds`, the flow's merged `6_final.gds`, by `make views` | run 9 after the ECO round (`make views VIEWS_WORK=build/eco`, built and read back) |
+| Abstract (LEF) | `build/views/hdr_engine.lef`, by `make views` | run 9 after the ECO round (built and read back) |
+| Netlist | `build/views/hdr_engine.v` (logical) and `build/views/hdr_engine_lvs.v` (physical cells and supplies), by `make views` | run 9 after the ECO round (built and read back) |
+| SDC | `build/views/hdr_engine_func.sdc` and `hdr_engine_shift.sdc`, written from `flow/constraints/` by `make views` | run 9 after the ECO round |
+| Extracted timing: SPEF | `build/views/hdr_engine_{SS,TT,FF}.spef`, extracted from the routed database by `make views` | run 9 after the ECO round (built and read back) |
+| Extracted timing: Liberty | `build/views/hdr_engine_{SS,TT,FF}.lib`, `func` mode, one session a corner, checked against the netlist and SPEF to 1 ps by `make views` | run 9 after the ECO round (built and read back) |
+| Scan chain order | `build/views/scan_chains.txt`, by `make views` | run 9 after the ECO round |
+| Macro-placement script | `flow/scripts/macro_place.tcl` (committed) | runs 1 to 9 |
 | Old-to-new bank map | `doc/bank_map.rst` (committed, one page) | design document, no run |
 
 ## Release 1.0
