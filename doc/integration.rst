@@ -15,11 +15,11 @@ The SoC holds four copies, one per camera. The ports, registers and reset
 behaviour are given in the interface datasheet, and the clocking,
 floorplan and budgets in the specification.
 
-Every figure below names the run it comes from. Run 8 is the latest
+Every figure below names the run it comes from. Run 9 is the latest
 routed run with a full sign-off run on it, on the frozen outline of
-section 2 and the grid of section 8. That run ended SIGNOFF OPEN, with 27
-checks passed and one open (hold at FF, -3.4 ps on two inputs of one
-SRAM), so the block is not signed off.
+section 2 and the grid of section 8. Its database after the ECO round
+ended SIGNOFF PASS, with 28 checks passed and 6 not applicable, so the
+block is signed off on that database.
 
 The views are built by ``make views`` from the final database of a work
 folder (section 12), and each view is read back by the tool that uses it.
@@ -140,21 +140,24 @@ and are the figures to use for top-level timing.
 from its pin, with the clock gates and the thirteen SRAM clock pins as
 sinks of the register tree. The following table gives the insertion
 delay from the pin to every register and SRAM clock pin, with extracted
-parasitics, from the project's clock report on run 8.
+parasitics, from the project's clock report on run 9 after the ECO round.
 
 ========  ======  =====================================  ==========
 Clock     Corner  Insertion delay                        Skew
 ========  ======  =====================================  ==========
-``clk``   SS      358.5 to 436.9 ps, 17,124 registers    78.4 ps
-``clk``   FF      201.8 to 255.6 ps                      53.8 ps
-``pclk``  SS      81.2 to 82.8 ps, 123 registers         1.6 ps
-``pclk``  FF      45.1 to 46.9 ps                        1.8 ps
+``clk``   SS      357.4 to 437.2 ps, 17,124 registers    79.8 ps
+``clk``   FF      200.7 to 255.6 ps                      54.9 ps
+``pclk``  SS      81.1 to 82.8 ps, 123 registers         1.7 ps
+``pclk``  FF      45.1 to 46.8 ps                        1.7 ps
 ========  ======  =====================================  ==========
 
 The registers on port paths see a narrower spread. Their arrivals lie
-within 34.7 ps of the mean at every corner (run 8 sign-off, limit
-46.3 ps). The slowest clock pin edge at TT is 26.3 ps against the 60 ps
-limit (run 8 sign-off). The Liberty models give the
+within 29.4 ps of the mean at every corner (run 9 sign-off, limit
+46.3 ps). The slowest clock pin edge at TT is 39.1 ps against the 60 ps
+limit (run 9 sign-off). The thirteen SRAM clock pins arrive 382.0 to
+424.2 ps at SS and 223.2 to 248.6 ps at FF, and each lies within -12.8
+to +21.5 ps of the mean of the registers that launch into it at FF
+(run 9, ``make final-checks``). The Liberty models give the
 insertion delay as minimum and maximum clock tree paths at each corner,
 for the top's clock tree to balance against.
 
@@ -192,7 +195,7 @@ assert and release the resets at any time.
 
 The block has full scan in eight chains, stitched by location and
 reordered by clock-tree leaf. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The following table gives the chains of run 8.
+``scan_out[i]``. The following table gives the chains of run 9.
 
 =======  ========  ==================================================
 Chains   Clock     Length
@@ -201,18 +204,20 @@ Chains   Clock     Length
 7        ``pclk``  117 flip-flops
 =======  ========  ==================================================
 
-The 17,239 flip-flops are SDFH cells, whose scan path runs through the
-inverting output, so a chain of odd length returns its data inverted.
-The chain order is delivered with the views (section 12).
+The flip-flops on the chains are SDFH cells, whose scan path runs
+through the inverting output, so a chain of odd length returns its data
+inverted. The chain order is delivered with the views (section 12).
 
 Shift is mode ``shift``: ``scan_en`` = 1, which selects every scan input
 and opens every clock gate, with ``clk`` and ``pclk`` at 10 ns (100 MHz).
 ``scan_en`` changes only between shift and capture, at least ten ``clk``
 and two ``pclk`` periods ahead of the next active edge. The reset
 synchronizers and the other synchronizers' first stages are not on the
-chains. At-speed capture is timed in ``func``. In run 8's sign-off shift
-setup is met at every corner, and the project's scan shift simulation
-passes all eight chains of run 8's final netlist.
+chains; the three synchronizer first stages that are scan cells are left
+off them, so 17,236 of run 9's scan flip-flops are on chains. At-speed
+capture is timed in ``func``. In run 9's sign-off shift setup and hold
+are met at every corner, and the project's scan shift simulation passes
+all eight chains of run 9's final netlist (``make scan``).
 
 8. Supplies and power
 =====================
@@ -246,14 +251,15 @@ pin shape, among them the stacks' M8 pads under the straps, and the top
 feeds the block at the M9 straps. Their pitch of 10.8 um is kept so that
 a top-level mesh of the same pitch continues over the block.
 
-Power at TT on the sustained workload is 120.78 mW (run 8 sign-off).
+Power at TT on the sustained workload is 120.8 mW (run 9 sign-off).
 
 9. Static IR drop
 =================
 
 The block's static drop at TT on the workload, with every M9 pin taken
-as an ideal source, is 0.97% on VDD (6.8 mV) and 1.78% on VSS
-(12.5 mV), against 2% per rail (run 8 sign-off).
+as an ideal source, is 0.946% on VDD (6.6 mV) and 1.821% on VSS
+(12.7 mV), against 2% per rail (run 9 sign-off). The VSS figure leaves
+0.18 points of the block's share.
 The 2% is the block's own share. The drops of the levels of a hierarchy
 add, so the drop from the SoC's bumps to the block's M9 pins belongs to
 the top level, which must budget it separately and keep the sum within
@@ -264,7 +270,7 @@ the SoC's limit.
 
 The block contains the macros of the following table. The 256x256 shape
 that the memory release withdrew is absent from the macro list, the
-netlists, the database and the GDS (run 8).
+netlists, the database and the GDS (run 9, ``make withdrawn-check``).
 
 ==================  =====  ===============  =========================================
 Macro               Count  Size             Instances
@@ -288,8 +294,8 @@ and are estimates:
 
 * Every timing figure of a path that starts or ends at an SRAM, which
   sign-off derates by 10% at every corner. Among them are the setup
-  slack at SS, run 8's hold misses at FF, and the port timing wherever an
-  SRAM lies on the path.
+  slack at SS, the hold slack at the SRAM inputs, and the port timing
+  wherever an SRAM lies on the path.
 * The macros' power, taken as 3.5 mW per fakeram_256x128 and 1 mW for
   the fakeram7_128x64, and with it the total power and the IR drop.
 * The SRAM clock pins' share of the insertion delay, which rests on the
@@ -344,5 +350,6 @@ for hold as well. The earliest arrival at an output comes sooner, because
 the early analysis takes the low end of each pin's capacitance range in
 the kit's Liberty. The check therefore also prints by how much the
 earliest arrival precedes the model's value at each corner, and the top
-must allow that much in its hold checks at the block's outputs. The
-figure will be given here from the next routed run.
+must allow that much in its hold checks at the block's outputs. On run
+9's views after the ECO round the largest such lead is at ``sin_ready``:
+24.6 ps at SS, 16.8 ps at TT and 12.7 ps at FF.

@@ -89,10 +89,6 @@ Open:
   after the ECO fix (Status). It takes about 3.5 hours alone on the
   machine.
 - Release 1.0 (below).
-- `doc/integration.rst` gives run 8's figures and was not updated to
-  run 9. The hand-off views were rebuilt from run 9's ECO result by
-  `make views` and each read back (Liberty models against the netlist
-  and SPEF within 0.001 ps at SS, TT and FF).
 
 Noticed and left as they are:
 - Hold at FF is met by 3.2 ps, and the flow's own routed database met it
@@ -161,7 +157,10 @@ for one `make signoff` call from a clean checkout of the release commit
 that gives SIGNOFF PASS end to end, and for
 `signoff run signoff/hdr_engine.toml --release` on the same build. The
 best database so far is run 9's after the ECO round, which is signed off
-(Status).
+(Status). `signoff run signoff/hdr_engine.toml --release` on that
+database gave SIGNOFF PASS, 29 passed and 5 not applicable, with all 22
+recorded figures compared (`runs/signoff_run9_release.txt`); it is not
+the release run, since run 9 was not one `make signoff` call.
 
 Figures in this file come from run 9: the flow built by `make signoff`
 from commit e6e3b7a, the ECO round and the later steps with the scripts
