@@ -180,7 +180,8 @@ latest), and ``make withdrawn-check`` passed. The layout picture is
 - Hold at FF is met by 3.2 ps after the ECO round and was met by 0.148 ps
   before it, on register paths. The SRAM inputs, which failed in runs 7
   and 8, are no longer the worst endpoints.
-- ``doc/integration.rst`` still gives run 8's figures. The hand-off views
+- When run 9 landed, ``doc/integration.rst`` still gave run 8's figures
+  (it was brought to run 9 in the next session). The hand-off views
   were rebuilt from the ECO round's result (``make views
   VIEWS_WORK=build/eco FLOW_THREADS=3``) and each read back: GDS in
   KLayout with 12 fakeram_256x128 and 1 fakeram7_128x64, LEF in OpenROAD,
