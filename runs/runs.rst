@@ -38,6 +38,9 @@ trial  detailed placement   -380.0  -40.43      -8.5      not run    not run   9
 9      global route         +0.4    0.00        met       0          not run   105,104  run9_signoff.rst
 9      detailed route       +11.5   0.00        +0.1      n/a        0         105,104  run9_signoff.rst
 9      ECO round            +10.9   0.00        +3.2      n/a        0         105,162  run9_signoff.rst
+10     global route         +0.4    0.00        met       0          not run   105,104  run10_signoff.rst
+10     detailed route       +11.5   0.00        -1.7      n/a        0         105,104  run10_signoff.rst
+10     ECO round            +10.9   0.00        +3.2      n/a        0         105,162  run10_signoff.rst
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 
 Run 1 used the first integrated RTL with ``WT_ENTRIES`` = 64. Run 2 used
@@ -79,3 +82,12 @@ the flow's final report, whose ``read_spef`` names no corner, read
 -1.71 ps there, and the ECO round, which reads the parasitics for each
 corner, read +0.15 ps. Its ECO row is sign-off's on the round's result
 (SIGNOFF PASS, ``signoff_run9.txt``).
+
+Run 10 is the release run of release 1.0: one ``make signoff`` call from a
+clean clone of commit d3ffa73, which passed every step
+(``run10_signoff.rst``). Its flow and ECO figures equal run 9's. Its
+detailed route row is the flow's final report, whose ``read_spef`` names
+no corner (hold -1.71 ps; sign-off was not run on the flow's database in
+run 10, and on run 9's identical database it read +0.148 ps). Its ECO
+row is sign-off's on the round's result (SIGNOFF PASS,
+``signoff_run10.txt``; ``--release``: ``signoff_run10_release.txt``).
