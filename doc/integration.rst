@@ -15,11 +15,14 @@ The SoC holds four copies, one per camera. The ports, registers and reset
 behaviour are given in the interface datasheet, and the clocking,
 floorplan and budgets in the specification.
 
-Every figure below names the run it comes from. Run 9 is the latest
-routed run with a full sign-off run on it, on the frozen outline of
-section 2 and the grid of section 8. Its database after the ECO round
-ended SIGNOFF PASS, with 28 checks passed and 6 not applicable, so the
-block is signed off on that database.
+Every figure below names the run it comes from. Run 10 is the release
+run of release 1.0: one ``make signoff`` call from a clean checkout, on
+the frozen outline of section 2 and the grid of section 8. Its database
+after the ECO round ended SIGNOFF PASS, with 28 checks passed and 6 not
+applicable, so the block is signed off on that database. Run 10 repeated
+run 9's build exactly, and every figure of run 9 that was compared
+(sign-off's recorded figures, the clock, scan and view figures) is the
+same in run 10.
 
 The views are built by ``make views`` from the final database of a work
 folder (section 12), and each view is read back by the tool that uses it.
@@ -140,7 +143,7 @@ and are the figures to use for top-level timing.
 from its pin, with the clock gates and the thirteen SRAM clock pins as
 sinks of the register tree. The following table gives the insertion
 delay from the pin to every register and SRAM clock pin, with extracted
-parasitics, from the project's clock report on run 9 after the ECO round.
+parasitics, from the project's clock report on run 10 after the ECO round.
 
 ========  ======  =====================================  ==========
 Clock     Corner  Insertion delay                        Skew
@@ -152,12 +155,12 @@ Clock     Corner  Insertion delay                        Skew
 ========  ======  =====================================  ==========
 
 The registers on port paths see a narrower spread. Their arrivals lie
-within 29.4 ps of the mean at every corner (run 9 sign-off, limit
+within 29.4 ps of the mean at every corner (run 10 sign-off, limit
 46.3 ps). The slowest clock pin edge at TT is 39.1 ps against the 60 ps
-limit (run 9 sign-off). The thirteen SRAM clock pins arrive 382.0 to
+limit (run 10 sign-off). The thirteen SRAM clock pins arrive 382.0 to
 424.2 ps at SS and 223.2 to 248.6 ps at FF, and each lies within -12.8
 to +21.5 ps of the mean of the registers that launch into it at FF
-(run 9, ``make final-checks``). The Liberty models give the
+(run 10, ``make final-checks``). The Liberty models give the
 insertion delay as minimum and maximum clock tree paths at each corner,
 for the top's clock tree to balance against.
 
@@ -195,7 +198,7 @@ assert and release the resets at any time.
 
 The block has full scan in eight chains, stitched by location and
 reordered by clock-tree leaf. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The following table gives the chains of run 9.
+``scan_out[i]``. The following table gives the chains of run 10.
 
 =======  ========  ==================================================
 Chains   Clock     Length
@@ -214,10 +217,10 @@ and opens every clock gate, with ``clk`` and ``pclk`` at 10 ns (100 MHz).
 and two ``pclk`` periods ahead of the next active edge. The reset
 synchronizers and the other synchronizers' first stages are not on the
 chains; the three synchronizer first stages that are scan cells are left
-off them, so 17,236 of run 9's scan flip-flops are on chains. At-speed
-capture is timed in ``func``. In run 9's sign-off shift setup and hold
+off them, so 17,236 of run 10's scan flip-flops are on chains. At-speed
+capture is timed in ``func``. In run 10's sign-off shift setup and hold
 are met at every corner, and the project's scan shift simulation passes
-all eight chains of run 9's final netlist (``make scan``).
+all eight chains of run 10's final netlist (``make scan``).
 
 8. Supplies and power
 =====================
@@ -251,14 +254,14 @@ pin shape, among them the stacks' M8 pads under the straps, and the top
 feeds the block at the M9 straps. Their pitch of 10.8 um is kept so that
 a top-level mesh of the same pitch continues over the block.
 
-Power at TT on the sustained workload is 120.8 mW (run 9 sign-off).
+Power at TT on the sustained workload is 120.8 mW (run 10 sign-off).
 
 9. Static IR drop
 =================
 
 The block's static drop at TT on the workload, with every M9 pin taken
 as an ideal source, is 0.946% on VDD (6.6 mV) and 1.821% on VSS
-(12.7 mV), against 2% per rail (run 9 sign-off). The VSS figure leaves
+(12.7 mV), against 2% per rail (run 10 sign-off). The VSS figure leaves
 0.18 points of the block's share.
 The 2% is the block's own share. The drops of the levels of a hierarchy
 add, so the drop from the SoC's bumps to the block's M9 pins belongs to
@@ -270,7 +273,7 @@ the SoC's limit.
 
 The block contains the macros of the following table. The 256x256 shape
 that the memory release withdrew is absent from the macro list, the
-netlists, the database and the GDS (run 9, ``make withdrawn-check``).
+netlists, the database and the GDS (run 10, ``make withdrawn-check``).
 
 ==================  =====  ===============  =========================================
 Macro               Count  Size             Instances
@@ -351,5 +354,5 @@ the early analysis takes the low end of each pin's capacitance range in
 the kit's Liberty. The check therefore also prints by how much the
 earliest arrival precedes the model's value at each corner, and the top
 must allow that much in its hold checks at the block's outputs. On run
-9's views after the ECO round the largest such lead is at ``sin_ready``:
+10's views after the ECO round the largest such lead is at ``sin_ready``:
 24.6 ps at SS, 16.8 ps at TT and 12.7 ps at FF.

@@ -11,7 +11,7 @@ banks (in place of the withdrawn 256x256 shape) and one fakeram7_128x64
 pose track, on an L-shaped floorplan whose top-right quarter is left to the
 tone mapper.
 
-![Routed layout, run 9 after the ECO round](runs/run9_final_routing.png)
+![Routed layout, run 10 (release run) after the ECO round](runs/run10_final_routing.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the old-to-new bank map is `doc/bank_map.rst`, the
@@ -20,79 +20,72 @@ integration is `doc/integration.rst`.
 
 ## Status
 
-The block is **signed off** on run 9's database (`runs/run9_signoff.rst`):
-`signoff run` in both modes (`func`, `shift`) at SS, TT and FF gives
-**SIGNOFF PASS**, 28 checks passed and six N/A (antenna: the kit has no
-antenna rules; frozen, rebuilt, levels, faults: nothing of the kind is
-listed; record: the figures were written, not compared). The record is
-`runs/signoff_run9.txt` and `runs/signoff.csv`.
+The block is **signed off** and released as **release 1.0** (below).
+Run 10, one `make signoff FLOW_THREADS=10` call from a clean clone of
+commit d3ffa73 with an empty work folder, built the design from synthesis
+to the GDS, ran the ECO round, and ran `signoff run` in both modes
+(`func`, `shift`) at SS, TT and FF: **SIGNOFF PASS**, 28 checks passed and
+six N/A (antenna: the kit has no antenna rules; frozen, rebuilt, levels,
+faults: nothing of the kind is listed; record: the figures were written,
+not compared). The same call ran `make scan`, `make xcheck`,
+`make final-checks` and `make withdrawn-check`, and ended with "make
+signoff: every step passed" (`runs/run10_signoff.rst`,
+`runs/make_signoff_run10_tail.txt`). The sign-off record is
+`runs/signoff_run10.txt` and `runs/signoff.csv`.
 
-How run 9 was made: `make signoff FLOW_THREADS=10` from a clean clone of
-commit e6e3b7a built the design from synthesis to the GDS with zero
-routing violations; its ECO round then stopped in detailed routing
-(DRT-1231), so that call failed. The ECO round was changed to route the
-whole block again from its guides (commit b696e18) and was run on the same
-build, followed by the remaining steps of `make signoff`
-(`make signoff-run`, `scan`, `xcheck`, `final-checks`,
-`withdrawn-check`), each of which passed. No file that the flow to the
-GDS reads differs between e6e3b7a and the commit that holds these
-records. A single `make signoff` call from a clean checkout has **not**
-yet given SIGNOFF PASS end to end; that run is open (below).
+Run 10 repeated run 9 at the same thread count: every flow, ECO
+and sign-off figure that was compared (`runs/run10_signoff.rst`, section 2) is equal, `runs/signoff.csv` is unchanged
+line for line, and the layout picture is byte-identical.
 
-Figures below come from run 9 after the ECO round and its sign-off run
+Figures below come from run 10 after the ECO round and its sign-off run
 unless a source says otherwise. Bench, coverage and mutant figures are on
 the RTL of commit 7f8de1b.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | +10.9 ps | run 9 sign-off | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +3.2 ps at FF, +7.3 ps at SS, +8.2 ps at TT, func and shift | run 9 sign-off | met |
-| Clock pin slew at TT | <= 60 ps | 39.1 ps worst | run 9 sign-off | met |
-| Slew, capacitance, fanout | Liberty (320 ps) | no violation | run 9 sign-off | met |
-| Port registers' clock arrival | within 5% of the period of the mean | 29.4 ps (limit 46.3 ps) | run 9 sign-off | met |
-| Sample latency | <= 6 cycles | 6 cycles, every alignment | run 9 sign-off (bench `align`) | met |
-| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | run 9 sign-off (bench `workload`) | met |
-| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 1.008e+07 | run 9 sign-off (goal `frame_cycles`) | met |
-| Die area (frozen outline) | 83,720 to 84,560 um2 | 83,912.6 um2 (354.78 x 236.52 um) | run 9 sign-off (goal `die_area_um2`) | met |
-| SLVT share of cells | <= 28% | 5.8% of 105,162 standard cells | run 9 (`make final-checks`) | met |
-| Static IR drop per rail | <= 2% | VDD 0.946% (6.6 mV), VSS 1.821% (12.7 mV); 120.8 mW at TT on the workload | run 9 sign-off | met |
-| fakeram7_256x256 anywhere | none | absent from macro list, netlists, DEF, database and GDS | run 9 (`make withdrawn-check`) | met |
-| Utilization over the L | 52% (within 3 points) | 52.53% of 62,934 um2 | run 9 (`make final-checks`) | met |
-| Synthesized cells | 50,000 planned, 100,000 locked bound | 96,804 | run 9 sign-off (`size`) | within bound |
-| Clock insertion and skew, all registers and SRAM clock pins (extracted) | reported | SS 357.4 to 437.2 ps, skew 79.8 ps; FF 200.7 to 255.6 ps, skew 54.9 ps; SRAMs -12.8 to +21.5 ps from their launching registers at FF | run 9 (`make final-checks`) | reported |
-| Detailed routing | no violation | 0 | run 9 sign-off | met |
-| LVS | clean | pass (no device extraction in the kit; metal traced to pins) | run 9 sign-off | met |
-| DRC | no violation beyond a stock block's classes | 0 (the deck ran on 173 of 864 windows) | run 9 sign-off | met on the windows run |
-| Scan shift, every chain of the final netlist | pass | 8 chains pass; a broken copy fails | run 9 (`make scan`) | met |
-| Four-state run from reset | no control output unknown | none unknown | run 9 (`make xcheck`), RTL of 7f8de1b | met |
-| Line and branch coverage | >= 90% | 99.49% and 98.98%, no exclusion | run 9 sign-off | met |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%; the two survivors proved equivalent by sign-off and by `make formal` | run 9 sign-off | met |
+| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | +10.9 ps | run 10 sign-off | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +3.2 ps at FF, +7.3 ps at SS, +8.2 ps at TT, func and shift | run 10 sign-off | met |
+| Clock pin slew at TT | <= 60 ps | 39.1 ps worst | run 10 sign-off | met |
+| Slew, capacitance, fanout | Liberty (320 ps) | no violation | run 10 sign-off | met |
+| Port registers' clock arrival | within 5% of the period of the mean | 29.4 ps (limit 46.3 ps) | run 10 sign-off | met |
+| Sample latency | <= 6 cycles | 6 cycles, every alignment | run 10 sign-off (bench `align`) | met |
+| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | run 10 sign-off (bench `workload`) | met |
+| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 1.008e+07 | run 10 sign-off (goal `frame_cycles`) | met |
+| Die area (frozen outline) | 83,720 to 84,560 um2 | 83,912.6 um2 (354.78 x 236.52 um) | run 10 sign-off (goal `die_area_um2`) | met |
+| SLVT share of cells | <= 28% | 5.8% of 105,162 standard cells | run 10 (`make final-checks`) | met |
+| Static IR drop per rail | <= 2% | VDD 0.946% (6.6 mV), VSS 1.821% (12.7 mV); 120.8 mW at TT on the workload | run 10 sign-off | met |
+| fakeram7_256x256 anywhere | none | absent from macro list, netlists, DEF, database and GDS | run 10 (`make withdrawn-check`) | met |
+| Utilization over the L | 52% (within 3 points) | 52.53% of 62,934 um2 | run 10 (`make final-checks`) | met |
+| Synthesized cells | 50,000 planned, 100,000 locked bound | 96,804 | run 10 sign-off (`size`) | within bound |
+| Clock insertion and skew, all registers and SRAM clock pins (extracted) | reported | SS 357.4 to 437.2 ps, skew 79.8 ps; FF 200.7 to 255.6 ps, skew 54.9 ps; SRAMs -12.8 to +21.5 ps from their launching registers at FF | run 10 (`make final-checks`) | reported |
+| Detailed routing | no violation | 0 | run 10 sign-off | met |
+| LVS | clean | pass (no device extraction in the kit; metal traced to pins) | run 10 sign-off | met |
+| DRC | no violation beyond a stock block's classes | 0 (the deck ran on 173 of 864 windows) | run 10 sign-off | met on the windows run |
+| Scan shift, every chain of the final netlist | pass | 8 chains pass; a broken copy fails | run 10 (`make scan`) | met |
+| Four-state run from reset | no control output unknown | none unknown | run 10 (`make xcheck`), RTL of 7f8de1b | met |
+| Line and branch coverage | >= 90% | 99.49% and 98.98%, no exclusion | run 10 sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 95.0%; the two survivors proved equivalent by sign-off and by `make formal` | run 10 sign-off | met |
 
 ## Closed and open
 
-Closed in run 9: hold at FF on the SRAM inputs. The flow's repairs after
-the tree and after global routing now give the SRAM inputs 15 ps of hold
-margin over the registers' 10 ps (`flow/scripts/macro_hold.tcl`), because
-run 8 lost 13.4 to 16.8 ps there between estimated and routed wires. The
-flow's own routed database then met hold in sign-off (+0.148 ps at FF, on
-a register path), and the ECO round added 58 hold buffers for its 5 ps
-margin (+3.2 ps after it). The ECO round now routes the whole block again
-from its guides after its repair, since routing only the changed nets
-over the kept wires did not converge and stopped with DRT-1231. Closed
-earlier, in run 8: routing violations and LVS shorts, clock pin slew,
-slew at FF, and the SRAM clock branches (`runs/run8_routed.rst`).
+Closed in run 10: one `make signoff` call from a clean checkout gives
+SIGNOFF PASS end to end with every project check passing, and release
+1.0 is made from it (below). Closed in run 9: hold at FF on the SRAM
+inputs. The flow's repairs after the tree and after global routing give
+the SRAM inputs 15 ps of hold margin over the registers' 10 ps
+(`flow/scripts/macro_hold.tcl`), because run 8 lost 13.4 to 16.8 ps there
+between estimated and routed wires; the ECO round adds hold buffers for
+its 5 ps margin and routes the whole block again from its guides, since
+routing only the changed nets over the kept wires did not converge
+(DRT-1231). Closed in run 8: routing violations and LVS shorts, clock pin
+slew, slew at FF, and the SRAM clock branches (`runs/run8_routed.rst`).
 
-Open:
-- One `make signoff` call from a clean checkout of the landing commit,
-  with SIGNOFF PASS end to end, has not been run; run 9's pass comes from
-  `make signoff`'s build of e6e3b7a and its later steps run on that build
-  after the ECO fix (Status). It takes about 3.5 hours alone on the
-  machine.
-- Release 1.0 (below).
+Open: no target and no sign-off check is open, and no item is pending.
 
 Noticed and left as they are:
 - Hold at FF is met by 3.2 ps, and the flow's own routed database met it
-  by 0.148 ps before the ECO round; the margin is thin.
+  by 0.148 ps before the ECO round (run 9's sign-off on that database,
+  which run 10 repeated exactly); the margin is thin.
 - The VSS drop is 1.821%, 0.18 points under the limit.
 - The DRC deck ran on a random 173 of 864 windows, as sign-off draws
   them; the rest were not run.
@@ -105,7 +98,7 @@ Noticed and left as they are:
 - The Liberty models written by `make views` use one clock-to-output
   value per edge for setup and hold; the earliest output arrival on the
   netlist is up to 24.6 ps (SS) before the model's, on `sin_ready` (run
-  9; 16.8 ps at TT, 12.7 ps at FF). The check prints this and does not fail on it.
+  10; 16.8 ps at TT, 12.7 ps at FF). The check prints this and does not fail on it.
 - A `presetn` pulse shorter than the specified minimum can leave the
   register crossing's `clk` side out of reset with a stale request
   toggle, which it then takes as a new request (found by the mutant
@@ -140,31 +133,45 @@ The integration datasheet is `doc/integration.rst`.
 
 | Item | Where it is, or what builds it | Run |
 |---|---|---|
-| GDS | `build/views/hdr_engine.gds`, the flow's merged `6_final.gds`, by `make views` | run 9 after the ECO round (`make views VIEWS_WORK=build/eco`, built and read back) |
-| Abstract (LEF) | `build/views/hdr_engine.lef`, by `make views` | run 9 after the ECO round (built and read back) |
-| Netlist | `build/views/hdr_engine.v` (logical) and `build/views/hdr_engine_lvs.v` (physical cells and supplies), by `make views` | run 9 after the ECO round (built and read back) |
-| SDC | `build/views/hdr_engine_func.sdc` and `hdr_engine_shift.sdc`, written from `flow/constraints/` by `make views` | run 9 after the ECO round |
-| Extracted timing: SPEF | `build/views/hdr_engine_{SS,TT,FF}.spef`, extracted from the routed database by `make views` | run 9 after the ECO round (built and read back) |
-| Extracted timing: Liberty | `build/views/hdr_engine_{SS,TT,FF}.lib`, `func` mode, one session a corner, checked against the netlist and SPEF to 1 ps by `make views` | run 9 after the ECO round (built and read back) |
-| Scan chain order | `build/views/scan_chains.txt`, by `make views` | run 9 after the ECO round |
-| Macro-placement script | `flow/scripts/macro_place.tcl` (committed) | runs 1 to 9 |
+| GDS | `build/views/hdr_engine.gds`, the flow's merged `6_final.gds`, by `make views` | run 10 after the ECO round (`make views VIEWS_WORK=build/eco`, built and read back) |
+| Abstract (LEF) | `build/views/hdr_engine.lef`, by `make views` | run 10 after the ECO round (built and read back) |
+| Netlist | `build/views/hdr_engine.v` (logical) and `build/views/hdr_engine_lvs.v` (physical cells and supplies), by `make views` | run 10 after the ECO round (built and read back) |
+| SDC | `build/views/hdr_engine_func.sdc` and `hdr_engine_shift.sdc`, written from `flow/constraints/` by `make views` | run 10 after the ECO round |
+| Extracted timing: SPEF | `build/views/hdr_engine_{SS,TT,FF}.spef`, extracted from the routed database by `make views` | run 10 after the ECO round (built and read back) |
+| Extracted timing: Liberty | `build/views/hdr_engine_{SS,TT,FF}.lib`, `func` mode, one session a corner, checked against the netlist and SPEF to 1 ps by `make views` | run 10 after the ECO round (built and read back) |
+| Scan chain order | `build/views/scan_chains.txt`, by `make views` | run 10 after the ECO round |
+| Macro-placement script | `flow/scripts/macro_place.tcl` (committed) | runs 1 to 10 |
 | Old-to-new bank map | `doc/bank_map.rst` (committed, one page) | design document, no run |
 
 ## Release 1.0
 
-Release 1.0 has not been made, and no commit is tagged `v1.0`. It waits
-for one `make signoff` call from a clean checkout of the release commit
-that gives SIGNOFF PASS end to end, and for
-`signoff run signoff/hdr_engine.toml --release` on the same build. The
-best database so far is run 9's after the ECO round, which is signed off
-(Status). `signoff run signoff/hdr_engine.toml --release` on that
-database gave SIGNOFF PASS, 29 passed and 5 not applicable, with all 22
-recorded figures compared (`runs/signoff_run9_release.txt`); it is not
-the release run, since run 9 was not one `make signoff` call.
+Release 1.0 is commit **d3ffa73**, tagged `v1.0`, and its run is **run
+10** (`runs/run10_signoff.rst`):
 
-Figures in this file come from run 9: the flow built by `make signoff`
-from commit e6e3b7a, the ECO round and the later steps with the scripts
-of commit b696e18. The sign-off run's record is `runs/signoff_run9.txt`.
+- `make signoff FLOW_THREADS=10` from a clean clone of d3ffa73, with an
+  empty work folder: every step passed, SIGNOFF PASS with 28 checks
+  passed and 6 N/A (`runs/signoff_run10.txt`,
+  `runs/make_signoff_run10_tail.txt`). The `runs/signoff.csv` it wrote
+  is the same, line for line, as the one that this README's table was
+  written from, and each figure in the table is that run's.
+- `signoff run signoff/hdr_engine.toml -D work=build/eco -j 12 --release`
+  on the same build: SIGNOFF PASS, 29 checks passed and 5 N/A, with
+  `record` passing 22 of 22 items against `runs/signoff.csv`
+  (`runs/signoff_run10_release.txt`).
+- `make views VIEWS_WORK=build/eco FLOW_THREADS=3` on the same build:
+  every view built and read back, the Liberty models within 0.001 ps of
+  the netlist with its SPEF at SS, TT and FF.
+
+The commits after d3ffa73 add only the records of run 10, this README
+and the datasheet's run references; no file that the build reads
+differs from the release commit. The tagged commit's own README still
+describes the state before its release run; this file is the record of
+the release.
+
+Run 9 (`runs/run9_signoff.rst`) was the first build of the same flow; its
+ECO round was repaired and run again on its build, so it was not one
+`make signoff` call, and its `--release` run is kept as
+`runs/signoff_run9_release.txt`.
 
 ## Building and testing
 
