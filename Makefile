@@ -5,7 +5,7 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 THREADS ?= 8
-CONFIG  := signoff/hdr_engine.toml
+CONFIG  ?= signoff/hdr_engine.toml
 
 export TMPDIR := /tmp
 
@@ -36,9 +36,10 @@ mutants:
 xcheck:
 	sh tests/xcheck/run.sh
 
-formal:
+formal: eco-src
 	bash tests/formal/merge_scale_sum/run.sh
 	bash tests/formal/cdc_req_new/run.sh
+	bash eco/formal/reset_pulse/run.sh
 
 # ==========================================================================
 # Flow
@@ -46,6 +47,7 @@ formal:
 
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ==========================================================================
 # Continuous integration
@@ -59,17 +61,21 @@ ci: model-test
 		-D work=$(patsubst $(CURDIR)/%,%,$(CI_WORK)) -D database=$(notdir $(CI_PLACED_ODB)) \
 		--out build/signoff/ci
 	signoff run $(CONFIG) --early $(CI_PLACED_ODB) --out build/signoff/early
+	$(MAKE) eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci_eco
 
 # ==========================================================================
 # Sign-off
 # ==========================================================================
 
-# Both work folders are emptied first, because the flow remakes a stage only
-# when its input files change and never when a project script does. Every
-# step after the build runs even when an earlier one fails, and the run
-# fails at the end with the list of failed steps.
+# Every work folder is emptied first, because the flow remakes a stage only
+# when its input files change and never when a project script does. Release
+# 1.0 is built with its ECO round and signed off, then the functional ECO of
+# release 1.1 is made on its database and signed off with its own
+# configuration. Every step after the build runs even when an earlier one
+# fails, and the run fails at the end with the list of failed steps.
 signoff:
-	rm -rf $(FLOW_WORK) $(ECO_WORK)
+	rm -rf $(FLOW_WORK) $(ECO_WORK) build/release11
 	failed=""; \
 	$(MAKE) final FLOW_WORK=$(FLOW_WORK)                           || failed="$$failed final"; \
 	$(MAKE) eco FLOW_WORK=$(FLOW_WORK) ECO_WORK=$(ECO_WORK)        || failed="$$failed eco"; \
@@ -79,15 +85,27 @@ signoff:
 	$(MAKE) xcheck                                                 || failed="$$failed xcheck"; \
 	$(MAKE) final-checks FLOW_WORK=$(ECO_WORK)                     || failed="$$failed final-checks"; \
 	$(MAKE) withdrawn-check FLOW_WORK=$(ECO_WORK)                  || failed="$$failed withdrawn-check"; \
+	$(MAKE) eco-synth                                              || failed="$$failed eco-synth"; \
+	$(MAKE) eco-functional ECO_START=$(ECO_WORK)                   || failed="$$failed eco-functional"; \
+	$(MAKE) signoff-run CONFIG=$(ECO_CONFIG) ECO_WORK=$(ECO_FUNC_WORK) \
+		SIGNOFF_OUT=build/signoff/eco_full SIGNOFF_START=$(ECO_WORK) || failed="$$failed eco-signoff-run"; \
+	$(MAKE) scan SCAN_NETLIST=$(ECO_FUNC_WORK)/$(STAGE_DIR)/6_final.v \
+		SCAN_CHAINS=$(ECO_FUNC_WORK)/$(STAGE_DIR)/scan_chains.txt  || failed="$$failed eco-scan"; \
+	$(MAKE) eco-xcheck                                             || failed="$$failed eco-xcheck"; \
+	$(MAKE) final-checks FLOW_WORK=$(ECO_FUNC_WORK)                || failed="$$failed eco-final-checks"; \
+	$(MAKE) withdrawn-check FLOW_WORK=$(ECO_FUNC_WORK)             || failed="$$failed eco-withdrawn-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 # The sign-off command on the ECO's result, in both modes in one call, its
-# figures written to runs/signoff.csv. The command exits 0 on SIGNOFF OPEN
+# figures written to runs/signoff.csv. CONFIG=$(ECO_CONFIG) judges the
+# functional ECO in ECO_WORK against its start in SIGNOFF_START. The command exits 0 on SIGNOFF OPEN
 # too, so only SIGNOFF PASS passes here.
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT   ?= build/signoff/full
+SIGNOFF_START ?= $(ECO_WORK)
 signoff-run:
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	set -o pipefail; signoff run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(ECO_WORK)) \
+		$(if $(filter $(ECO_CONFIG),$(CONFIG)),-D start=$(patsubst $(CURDIR)/%,%,$(SIGNOFF_START))) \
 		-j $(FLOW_THREADS) --record --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).txt
 	grep -q "SIGNOFF PASS" $(SIGNOFF_OUT).txt || { echo "signoff-run: not signed off"; exit 1; }

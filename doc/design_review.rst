@@ -131,3 +131,53 @@ gives the outcome.
      - With an 8-bit fraction, a coordinate clamped to the last two rows or columns reads 255/256 of the far sample and 1/256 of the near one, and a model written from the same rule agrees.
      - Fractions run to 256, and a far flag makes the corner assignment take the far sample (specification, sections 4.4 and 4.6).
      - Bench run ``zero_weight``: an identity pose with weights that send the short exposure, and every pixel, edges included, is checked against the input sample without the model. A model test checks the identity pose on a whole small image.
+
+3. Review of the reset hold, release 1.1
+========================================
+
+Release 1.1 changes the reset architecture of the register crossing
+(interface datasheet, section 5.4). The patch was read against the
+requirements and the datasheet's reset section by working reset cases
+through it, cycle by cycle, with the clock edges in any order, and each
+case was shown in simulation or by a proof. The following table gives the
+findings, including the one that started the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - No.
+     - Outcome
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - fixed
+     - Release 1.0: ``rst_n`` is low for one step with no ``clk`` edge in it. The ``clk`` end of the crossing leaves reset before ``core_in_reset`` has cleared the request toggle, takes the old toggle as a request, and when the toggle is cleared takes it again, so one write is made twice after the reset. A short ``presetn`` pulse does the same.
+     - The ``clk`` end is held in reset by ``u_reset_cross_c`` until the ``pclk`` end has been reset and released, and ``core_reset_p`` asserts that hold at once (patch ``01_apb_regs_reset_hold``).
+     - ``make formal``, reset-pulse proof, property ``access``: proven on release 1.1, counterexample on release 1.0. Bench run with reset pulses from under one cycle to the minimum (run record of release 1.1).
+   * - E2
+     - fixed
+     - Release 1.0: a transfer starts just after a short ``rst_n`` pulse, the late ``pclk`` reset clears its toggle, and the transfer completes with ``apb_pslverr`` = 0 and old read data while ``clk`` has not run.
+     - ``core_held`` (``core_in_reset`` or the ``clk`` end's core reset seen through ``u_core_hold_sync``) ends a crossing access with an error, and crossing accesses wait for ``apb_hold`` after ``presetn``.
+     - ``make formal``, reset-pulse proof, property ``acknowledge``: proven on release 1.1, counterexample on release 1.0.
+   * - E3
+     - fixed
+     - First version of the patch: with ``clk`` stopped, a ``presetn`` pulse held the whole APB sequencer in reset through ``apb_hold``, so a read of ID or BRIDGE never completed, where release 1.0 answers it (datasheet, section 2.1).
+     - Only crossing accesses wait for ``apb_hold``. ID and BRIDGE are answered as soon as the ``pclk`` domain leaves reset (datasheet, section 5.2).
+     - ``make formal``, reset-pulse proof: a local read completes with ``clk`` stopped, and the rejected version fails the same check.
+   * - E4
+     - open
+     - A pulse on ``rst_n`` or ``presetn`` at the limit of the synchronizer cells' minimum reset pulse width resets the pin's ``clk`` synchronizer and not its ``pclk`` one. The ``clk`` end of the crossing leaves reset while the request toggle is still set and repeats the last access, which can be a write.
+     - None in release 1.1. The datasheet (section 5.4) states that such a pulse is not covered. A four-phase reset handshake, in which only the ``pclk`` end resets the ``clk`` end and waits for its confirmation, closes it at about 50 lines of RTL and was left for a later release.
+     - ``make formal``, reset-pulse proof with one reset input per synchronizer: listed as a known open counterexample.
+   * - E5
+     - open
+     - As E4, but the pulse reaches only the pin's ``pclk`` synchronizer while ``clk`` is stopped. The ``pclk`` end leaves reset before the ``clk`` end has cleared its acknowledge toggle, and the next crossing read completes at once with the previous read's data. No register is written.
+     - None in release 1.1, as E4.
+     - As E4.
+   * - E6
+     - open
+     - The asynchronous reset of ``u_reset_cross_c`` is driven by logic of five ``pclk`` signals, three of them scan flip-flops. Only its release can glitch, which at worst holds the ``clk`` end for one more cycle. In test it is an internally generated reset.
+     - None. Recovery at those pins is bounded by one ``clk`` period in the ECO's constraints, and sign-off's crossing check judges the listed reset crossing.
+     - Sign-off ``crossings`` and ``slack`` on the ECO's result.

@@ -439,8 +439,12 @@ resets to 0. The first frame after the reset then takes its beat 0 from
 the next beat with ``sin_first`` = 1 (section 1.2), discarding any beats of
 an interrupted frame before it, and its first pixel carries
 ``mout_first``. APB accesses to the ``clk`` domain complete with
-``apb_pslverr`` = 1 until BRIDGE.CORE_RESET has fallen, which takes at
-most 3 ``pclk`` cycles after ``rst_n`` rises. An access that starts in the
+``apb_pslverr`` = 1 until BRIDGE.CORE_RESET has fallen. CORE_RESET falls
+once the ``pclk`` domain's synchronizer of ``rst_n`` has released and the
+``clk`` domain's has released too, as seen through a two-stage
+synchronizer in ``pclk``. At the nominal clocks this takes at most 3
+``pclk`` cycles after ``rst_n`` rises, and while ``clk`` is stopped
+CORE_RESET stays 1. An access that starts in the
 first ``pclk`` cycle after ``rst_n`` rises therefore completes with
 ``apb_pslverr`` = 1.
 
@@ -456,12 +460,43 @@ A write that was in flight when ``presetn`` fell has either taken effect
 in full or not at all. The ``clk`` domain keeps running: frames, registers
 and tables are not affected by ``presetn``.
 
-An access whose ``apb_psel`` is already high in the first ``pclk`` cycle
-after ``presetn`` rises is taken when the synchronizer releases, and
-completes normally.
+An access to ID or BRIDGE is answered as soon as the ``pclk`` domain has
+left reset. An access to any other register waits, with ``apb_pready``
+low, until the ``clk`` domain's synchronizer of ``presetn`` has released
+as well, as seen through a two-stage synchronizer in ``pclk``. At the
+nominal clocks this adds at most one ``pclk`` cycle, and while ``clk`` is
+stopped such an access waits. An access whose ``apb_psel`` is already high
+in the first ``pclk`` cycle after ``presetn`` rises is therefore taken two
+or three ``pclk`` cycles after ``presetn`` rises, and completes normally.
 
 5.3 Both resets
 ---------------
 
 With both resets asserted together, each domain behaves as in 5.1 and 5.2.
 The resets may be released in either order.
+
+5.4 Reset pulses of any length
+------------------------------
+
+A pulse on ``presetn``, on ``rst_n`` or on both, of any length, in any
+cycle of a transfer and with the clock edges in any order, never produces
+a register or table access, an acknowledge or an interrupt that no APB
+transfer asked for. Each access in the ``clk`` domain belongs to exactly
+one APB transfer that started after the last reset, and each transfer
+that completes normally has had its access. A pulse that reaches a
+domain's reset synchronizers puts that domain in reset as in 5.1 and 5.2,
+and the transfer in flight ends as they state: dropped by ``presetn``,
+completed with ``apb_pslverr`` = 1 by ``rst_n``.
+
+The two ends of the register crossing never leave reset one without the
+other. The ``clk`` end stays in reset until the ``pclk`` end has been
+reset and has left reset again, and the ``pclk`` end takes no access to
+the ``clk`` domain until the ``clk`` end's synchronizers have released, as
+5.1 and 5.2 state. This holds for a pulse that reaches both reset
+synchronizers of its pin. A pulse on the pin at the limit of the
+synchronizer cells' minimum reset pulse width can reach one of them and
+not the other, and is not covered. The minimum lengths of
+5.1 and 5.2 remain the lengths that clear every pipeline and handshake of
+the block. A shorter pulse resets the registers of each domain that its
+synchronizers reached, but may leave pipeline stages and data in flight
+uncleared.
