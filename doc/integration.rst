@@ -312,21 +312,23 @@ and are estimates:
 work folder, into ``build/views``. Parasitics are extracted from the
 routed database, and the target fails if it cannot extract them.
 
-===========================  ==============================================
-File                         Contents
-===========================  ==============================================
-``hdr_engine.gds``           The flow's merged GDS
-``hdr_engine.lef``           Abstract with size, pins, M1 to M7
-                             obstructions over the L and supply pins on
-                             M8 and M9
-``hdr_engine_CORNER.lib``    Liberty timing model of ``func`` at SS, TT
-                             and FF
-``hdr_engine.v``             Logical netlist
-``hdr_engine_lvs.v``         Netlist with physical cells and supplies
-``hdr_engine_CORNER.spef``   Extracted parasitics for SS, TT and FF
-``hdr_engine_MODE.sdc``      Constraints of ``func`` and ``shift``
-``scan_chains.txt``          Scan chain order
-===========================  ==============================================
+=================================  ========================================
+File                               Contents
+=================================  ========================================
+``hdr_engine.gds``                 The flow's merged GDS
+``hdr_engine.lef``                 Abstract with size, pins, M1 to M7
+                                   obstructions over the L and supply pins
+                                   on M8 and M9
+``hdr_engine_CORNER.lib``          Late Liberty model of ``func`` at SS,
+                                   TT and FF, for setup
+``hdr_engine_CORNER_early.lib``    Early Liberty model of ``func`` at SS,
+                                   TT and FF, for hold
+``hdr_engine.v``                   Logical netlist
+``hdr_engine_lvs.v``               Netlist with physical cells and supplies
+``hdr_engine_CORNER.spef``         Extracted parasitics for SS, TT and FF
+``hdr_engine_MODE.sdc``            Constraints of ``func`` and ``shift``
+``scan_chains.txt``                Scan chain order
+=================================  ========================================
 
 The kit has one set of extraction rules, so the three SPEF files hold the
 same parasitics. The SDC files are the block's own constraints as its
@@ -339,20 +341,51 @@ netlist and SPEF.
 Each Liberty model is written in a session that holds its corner alone,
 from the block's constraints without driving cells, because a driving
 cell on the clock port would be counted into every arc. The models carry
-no OCV derate and no uncertainty, and the top applies its own. Before
-the views are accepted, each model is timed in OpenSTA against the
-netlist with its SPEF at the same corner, with every port at zero delay
-against its clock and no derate. The worst setup and hold slack of every
-input and the latest arrival at every output must agree within 1 ps. The
-two sides see the same paths with the same parasitics, so they differ
-only by the Liberty file's rounding, while a model of the wrong corner is
-off by tens to hundreds of ps.
+no OCV derate and no uncertainty, and the top applies its own.
 
-A model holds one clock-to-output value per edge, the latest, and uses it
-for hold as well. The earliest arrival at an output comes sooner, because
-the early analysis takes the low end of each pin's capacitance range in
-the kit's Liberty. The check therefore also prints by how much the
-earliest arrival precedes the model's value at each corner, and the top
-must allow that much in its hold checks at the block's outputs. On run
-10's views after the ECO round the largest such lead is at ``sin_ready``:
-24.6 ps at SS, 16.8 ps at TT and 12.7 ps at FF.
+A top times setup against the late model of a corner and hold against
+the early model of the same corner. In OpenSTA, for example, a session
+of the SS corner reads ``read_liberty -max hdr_engine_SS.lib`` and
+``read_liberty -min hdr_engine_SS_early.lib``, and the FF session does
+the same with the FF files. The two files differ only in their
+clock-to-output arcs. The setup and hold arcs of the inputs and the
+minimum and maximum clock tree paths are the same in both, and the
+inputs' hold arcs are right for hold, because OpenSTA takes each input's
+hold margin from its early analysis.
+
+OpenSTA's ``write_timing_model`` has no early analysis, and each of its
+clock-to-output arcs holds the latest arrival of its edge. The earliest
+arrival at an output comes sooner on the same path, because the early
+analysis takes the low end of each pin's capacitance range in the kit's
+Liberty, in the clock tree as well as on the data path. The early model
+is therefore derived from the late one. In the same session, the
+earliest and latest arrival of each edge at every output are measured
+without loads or derates, as ``write_timing_model`` times the block, and
+each clock-to-output table of the late model is moved by their
+difference. Output transitions are kept from the late model. At the
+outputs, the early and late transitions differ by at most 0.67 ps at SS,
+0.36 ps at TT and 0.24 ps at FF.
+
+Before the views are accepted, both models of each corner are timed in
+OpenSTA against the netlist with its SPEF at the same corner, with every
+port at zero delay against its clock and no derate. The worst setup and
+hold slack of every input must agree within 1 ps in both models, and so
+must the latest arrival at every output in the late model and the
+earliest arrival in the early model. The two sides see the same paths
+with the same parasitics, so they differ only by the Liberty file's
+rounding, while a model of the wrong corner is off by tens to hundreds
+of ps, and a late model taken for the early one by up to 24.6 ps.
+
+The following table gives the earliest arrival at ``sin_ready`` from the
+clock pin in the netlist and in each model, on views built from run 10's
+database after the ECO round. ``sin_ready`` is the output at which the
+late model is furthest from the netlist's earliest arrival. Over all 99
+timed outputs, the early models agree with the netlist within 0.001 ps.
+
+======  ============  ============  =============
+Corner  Netlist       Late model    Early model
+======  ============  ============  =============
+SS      555.42 ps     580.05 ps     555.42 ps
+TT      411.67 ps     428.41 ps     411.67 ps
+FF      325.18 ps     337.89 ps     325.18 ps
+======  ============  ============  =============

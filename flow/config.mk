@@ -147,3 +147,5 @@ export FASTROUTE_TCL     = $(FLOW_DIR)/scripts/fastroute.tcl
 # antennas are repaired at global routing alone.
 export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl

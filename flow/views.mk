@@ -13,7 +13,8 @@ VIEWS_TEST      ?= 0
 # The model and the netlist see the same paths with the same parasitics,
 # so they differ only by the Liberty file's rounding. 1 ps is far below
 # the 8 ps hold uncertainty and far above that rounding, and a model of
-# the wrong corner or of other parasitics misses it by tens of ps.
+# the wrong corner or of other parasitics misses it by tens of ps. A late
+# model taken for the early one misses it by up to 25 ps.
 VIEWS_TOLERANCE ?= 1.0
 
 VIEWS_RESULTS = $(VIEWS_WORK)/$(STAGE_DIR)
@@ -81,11 +82,12 @@ views:
 			| tee $(VIEWS_LOG)/sdc_$$mode.log || exit 1; \
 	done
 
-# Liberty model by corner, one session each
+# Late and early Liberty models by corner, one session each
 	set -o pipefail; for corner in $(VIEWS_CORNERS); do \
 		$(VIEWS_ENV) VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) flow/scripts/views_liberty.tcl \
 			| tee $(VIEWS_LOG)/liberty_$$corner.log || exit 1; \
 		test -s $(VIEWS_DIR)/hdr_engine_$$corner.lib || exit 1; \
+		test -s $(VIEWS_DIR)/hdr_engine_$${corner}_early.lib || exit 1; \
 	done
 
 # Abstract LEF
@@ -116,15 +118,18 @@ views-check:
 		! grep -E "^(Warning|Error).*(not found|no objects)" $(VIEWS_LOG)/read_sdc_$$mode.log || exit 1; \
 	done
 
-# Liberty model against the netlist and SPEF, corner by corner
+# Late and early Liberty models against the netlist and SPEF, corner by
+# corner
 	$(KIT_PYTHON) flow/scripts/views_check.py wrapper --netlist $(VIEWS_DIR)/hdr_engine.v \
 		--out $(VIEWS_LOG)/hdr_engine_model.v
 	set -o pipefail; for corner in $(VIEWS_CORNERS); do \
-		for side in block model; do \
+		for side in block late early; do \
 			$(VIEWS_ENV) VIEWS_SIDE=$$side VIEWS_CORNER=$$corner \
 				VIEWS_FIGURES=$(VIEWS_LOG)/ports_$${side}_$$corner.txt \
 				$(VIEWS_STA) flow/scripts/views_timing.tcl | tee $(VIEWS_LOG)/ports_$${side}_$$corner.log || exit 1; \
 		done; \
 		$(KIT_PYTHON) flow/scripts/views_check.py compare --tolerance $(VIEWS_TOLERANCE) \
-			--block $(VIEWS_LOG)/ports_block_$$corner.txt --model $(VIEWS_LOG)/ports_model_$$corner.txt || exit 1; \
+			--block $(VIEWS_LOG)/ports_block_$$corner.txt --model $(VIEWS_LOG)/ports_late_$$corner.txt || exit 1; \
+		$(KIT_PYTHON) flow/scripts/views_check.py compare --early --tolerance $(VIEWS_TOLERANCE) \
+			--block $(VIEWS_LOG)/ports_block_$$corner.txt --model $(VIEWS_LOG)/ports_early_$$corner.txt || exit 1; \
 	done

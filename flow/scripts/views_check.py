@@ -61,12 +61,13 @@ def figures(path):
     return found
 
 
-def compare(block_path, model_path, tolerance):
-    """Inputs: worst setup and hold slack. Outputs: latest arrival, which is
-    what the model's clock-to-output arcs hold, and earliest arrival, which
-    the model takes from the latest one and is only measured here."""
+def compare(block_path, model_path, tolerance, early):
+    """Inputs: worst setup and hold slack. Outputs: the latest arrival for a
+    late model and the earliest for an early one, which is what its
+    clock-to-output arcs hold. The other end is only measured."""
     block = figures(block_path)
     model = figures(model_path)
+    kind = "early" if early else "late"
     problems = []
     worst = (0.0, "")
     spread = (0.0, "")
@@ -78,36 +79,49 @@ def compare(block_path, model_path, tolerance):
     for name in sorted(set(model) - set(block)):
         problems.append(f"{name}: in the model only")
     for name in sorted(set(block) & set(model)):
-        output = block[name][0] == "output"
-        checks = ("arrival", "early arrival") if output else ("setup", "hold")
-        for index, check in ((1, checks[0]), (2, checks[1])):
+        if block[name][0] != "output":
+            checks = ((1, "setup"), (2, "hold"))
+            measured = None
+        elif early:
+            checks = ((2, "early arrival"),)
+            measured = 1
+        else:
+            checks = ((1, "arrival"),)
+            measured = 2
+        for index, check in checks:
             netlist_value, model_value = block[name][index], model[name][index]
             if netlist_value == "INF" or model_value == "INF":
                 if netlist_value != model_value:
                     problems.append(f"{name} {check}: netlist {netlist_value}, model {model_value}")
                 continue
             difference = float(model_value) - float(netlist_value)
-            if check == "early arrival":
-                if difference > spread[0]:
-                    spread = (difference, name)
-                continue
             compared += 1
             if abs(difference) > worst[0]:
                 worst = (abs(difference), f"{name} {check}")
             if abs(difference) > tolerance:
                 problems.append(f"{name} {check}: netlist {float(netlist_value):.2f} ps, "
                                 f"model {float(model_value):.2f} ps")
-    print(f"views_check: {compared} port figures compared, worst difference {worst[0]:.3f} ps "
-          f"({worst[1] or 'none'}), tolerance {tolerance} ps")
-    print(f"views_check: earliest output arrival up to {spread[0]:.2f} ps before the model's "
-          f"({spread[1] or 'none'})")
+        if measured is not None and "INF" not in (block[name][measured], model[name][measured]):
+            difference = float(model[name][measured]) - float(block[name][measured])
+            if early:
+                difference = -difference
+            if difference > spread[0]:
+                spread = (difference, name)
+    print(f"views_check: {kind} model, {compared} port figures compared, worst difference "
+          f"{worst[0]:.3f} ps ({worst[1] or 'none'}), tolerance {tolerance} ps")
+    if early:
+        print(f"views_check: latest output arrival up to {spread[0]:.2f} ps after the early model's "
+              f"({spread[1] or 'none'})")
+    else:
+        print(f"views_check: earliest output arrival up to {spread[0]:.2f} ps before the late model's "
+              f"({spread[1] or 'none'})")
     if compared == 0:
         problems.append("nothing compared")
     for problem in problems[:12]:
         print(f"FAIL {problem}")
     if len(problems) > 12:
         print(f"FAIL ... {len(problems) - 12} more")
-    print(f"views_check: model {model_path} " + ("FAIL" if problems else "pass"))
+    print(f"views_check: {kind} model {model_path} " + ("FAIL" if problems else "pass"))
     return 1 if problems else 0
 
 
@@ -182,6 +196,7 @@ def main():
     command.add_argument("--block", required=True)
     command.add_argument("--model", required=True)
     command.add_argument("--tolerance", type=float, required=True, help="ps")
+    command.add_argument("--early", action="store_true", help="the model is the early one")
     command = commands.add_parser("gds")
     command.add_argument("--gds", required=True)
     command.add_argument("--lef", required=True)
@@ -194,7 +209,7 @@ def main():
         wrapper(args.netlist, args.out)
         return 0
     if args.command == "compare":
-        return compare(args.block, args.model, args.tolerance)
+        return compare(args.block, args.model, args.tolerance, args.early)
     macros = {name: int(count) for name, count in (item.split("=") for item in args.macro)}
     return check_gds(args.gds, args.lef, args.top, macros, args.withdrawn)
 

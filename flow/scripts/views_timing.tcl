@@ -5,8 +5,9 @@
 # Runs in sta. VIEWS_SIDE is one of:
 #   sdc    netlist and SPEF of the corner under a mode's integration SDC
 #   block  netlist and SPEF of the corner, ports at zero delay
-#   model  the corner's Liberty model in a wrapper, ports at zero delay
-# The last two write the timing of every port to VIEWS_FIGURES for
+#   late   the corner's late Liberty model in a wrapper, ports at zero delay
+#   early  the same for the corner's early Liberty model
+# The last three write the timing of every port to VIEWS_FIGURES for
 # views_check.py to compare.
 
 source $::env(FLOW_DIR)/scripts/views_libs.tcl
@@ -18,8 +19,8 @@ set views  $::env(VIEWS_DIR)
 # Design
 # ==========================================================================
 
-if {$side eq "model"} {
-  read_liberty $views/hdr_engine_$corner.lib
+if {$side in {late early}} {
+  read_liberty $views/hdr_engine_$corner[dict get {late "" early _early} $side].lib
   read_verilog $views/work/hdr_engine_model.v
   link_design hdr_engine_model
 } else {

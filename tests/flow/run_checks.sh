@@ -106,5 +106,29 @@ for pair in illegal_macro:macros unconnected_supply:supply; do
 done
 expect pass placement_real "" placement $placed
 
+# ==========================================================================
+# Liberty models against the netlist
+# ==========================================================================
+
+# Port figures at SS of the views of run 10's database: the netlist's, the
+# late model's and the early model's. The late model's earliest arrival at
+# sin_ready is 24.6 ps behind the netlist's, so it must fail as an early
+# model.
+printf '%s\n' 'sin_ready output 585.819397 555.423279' 'sin_valid input 1069.654907 -185.176758' \
+  > $scratch/ports_block.txt
+printf '%s\n' 'sin_ready output 585.819397 580.047485' 'sin_valid input 1069.654907 -185.176758' \
+  > $scratch/ports_late.txt
+printf '%s\n' 'sin_ready output 562.317749 555.423279' 'sin_valid input 1069.654907 -185.176758' \
+  > $scratch/ports_early.txt
+
+models() {
+  python3 flow/scripts/views_check.py compare --tolerance 1.0 --block $scratch/ports_block.txt "$@"
+}
+
+expect fail models_late_as_early "FAIL sin_ready early arrival" models --early --model $scratch/ports_late.txt
+expect fail models_early_as_late "FAIL sin_ready arrival"       models --model $scratch/ports_early.txt
+expect pass models_late          ""                             models --model $scratch/ports_late.txt
+expect pass models_early         ""                             models --early --model $scratch/ports_early.txt
+
 echo "flow checks: $([[ $errors -eq 0 ]] && echo pass || echo "FAIL ($errors)")"
 exit $((errors > 0))
