@@ -68,14 +68,26 @@ ci: model-test
 # Sign-off
 # ==========================================================================
 
-# Every work folder is emptied first, because the flow remakes a stage only
-# when its input files change and never when a project script does. Release
-# 1.0 is built with its ECO round and signed off, then the functional ECO of
-# release 1.1 is made on its database and signed off with its own
-# configuration. Every step after the build runs even when an earlier one
-# fails, and the run fails at the end with the list of failed steps.
+# Release 1.0 is built from an empty work folder, with its ECO round, and
+# signed off (signoff-1.0). The functional ECO of release 1.1 is then made
+# on that database and signed off with its own configuration (signoff-1.1).
+# Work folders are emptied first, because the flow remakes a stage only
+# when its input files change and never when a project script does. Every
+# step after a build runs even when an earlier one fails, and each half
+# fails at its end with the list of failed steps. The two halves take about
+# four and two hours, so they can also run in two sessions, as long as
+# ECO_WORK is kept between them.
+.PHONY: signoff-1.0 signoff-1.1
+
 signoff:
-	rm -rf $(FLOW_WORK) $(ECO_WORK) build/release11
+	failed=""; \
+	$(MAKE) signoff-1.0 || failed="$$failed signoff-1.0"; \
+	$(MAKE) signoff-1.1 || failed="$$failed signoff-1.1"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
+
+signoff-1.0:
+	rm -rf $(FLOW_WORK) $(ECO_WORK)
 	failed=""; \
 	$(MAKE) final FLOW_WORK=$(FLOW_WORK)                           || failed="$$failed final"; \
 	$(MAKE) eco FLOW_WORK=$(FLOW_WORK) ECO_WORK=$(ECO_WORK)        || failed="$$failed eco"; \
@@ -85,17 +97,24 @@ signoff:
 	$(MAKE) xcheck                                                 || failed="$$failed xcheck"; \
 	$(MAKE) final-checks FLOW_WORK=$(ECO_WORK)                     || failed="$$failed final-checks"; \
 	$(MAKE) withdrawn-check FLOW_WORK=$(ECO_WORK)                  || failed="$$failed withdrawn-check"; \
+	if [ -n "$$failed" ]; then echo "make signoff-1.0: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff-1.0: every step passed"
+
+signoff-1.1:
+	test -s $(ECO_WORK)/$(STAGE_DIR)/6_final.odb || { echo "signoff-1.1: no release 1.0 database in $(ECO_WORK)"; exit 1; }
+	rm -rf build/release11
+	failed=""; \
 	$(MAKE) eco-synth                                              || failed="$$failed eco-synth"; \
 	$(MAKE) eco-functional ECO_START=$(ECO_WORK)                   || failed="$$failed eco-functional"; \
 	$(MAKE) signoff-run CONFIG=$(ECO_CONFIG) ECO_WORK=$(ECO_FUNC_WORK) \
-		SIGNOFF_OUT=build/signoff/eco_full SIGNOFF_START=$(ECO_WORK) || failed="$$failed eco-signoff-run"; \
+		SIGNOFF_OUT=build/signoff/eco_full SIGNOFF_START=$(ECO_WORK) || failed="$$failed signoff-run"; \
 	$(MAKE) scan SCAN_NETLIST=$(ECO_FUNC_WORK)/$(STAGE_DIR)/6_final.v \
-		SCAN_CHAINS=$(ECO_FUNC_WORK)/$(STAGE_DIR)/scan_chains.txt  || failed="$$failed eco-scan"; \
-	$(MAKE) eco-xcheck                                             || failed="$$failed eco-xcheck"; \
-	$(MAKE) final-checks FLOW_WORK=$(ECO_FUNC_WORK)                || failed="$$failed eco-final-checks"; \
-	$(MAKE) withdrawn-check FLOW_WORK=$(ECO_FUNC_WORK)             || failed="$$failed eco-withdrawn-check"; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+		SCAN_CHAINS=$(ECO_FUNC_WORK)/$(STAGE_DIR)/scan_chains.txt  || failed="$$failed scan"; \
+	$(MAKE) eco-xcheck                                             || failed="$$failed xcheck"; \
+	$(MAKE) final-checks FLOW_WORK=$(ECO_FUNC_WORK)                || failed="$$failed final-checks"; \
+	$(MAKE) withdrawn-check FLOW_WORK=$(ECO_FUNC_WORK)             || failed="$$failed withdrawn-check"; \
+	if [ -n "$$failed" ]; then echo "make signoff-1.1: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff-1.1: every step passed"
 
 # The sign-off command on the ECO's result, in both modes in one call, its
 # figures written to runs/signoff.csv. CONFIG=$(ECO_CONFIG) judges the

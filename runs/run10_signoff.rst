@@ -111,8 +111,8 @@ Coverage lines / branches                 99.49% / 98.98%
 Mutants all / control                     96.7% / 95.0%
 ========================================  ======================
 
-The project's checks in the same call: ``make scan`` passed (8 chains of
-2,445 to 2,446 flip-flops on ``clk`` and one of 117 on ``pclk``, 17,236
+The project's checks in the same call: ``make scan`` passed (eight chains:
+seven of 2,445 to 2,446 flip-flops on ``clk`` and one of 117 on ``pclk``, 17,236
 flip-flops on chains, 12,934 shift cycles; the broken copy fails on
 chains 2 and 5), ``make xcheck`` passed (3,302 ``clk`` and 609 ``pclk``
 edges, no unknown control output), ``make final-checks`` passed

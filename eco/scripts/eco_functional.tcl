@@ -191,20 +191,21 @@ foreach inst [$block getInsts] {
 # Fill
 # ==========================================================================
 
-# Every fill cell is taken out so that the placer sees the free sites, and
-# each one that no new cell overlaps is put back under its own name after
-# placement. Only the fill under the new cells is lost.
-set start_fill {}
+# Fill is taken out for placement and routing and laid again at the end.
+# The flow's fill placement is deterministic, so every fill cell away from
+# the new cells comes back under its own name and place, and the start
+# fill is kept to tell which ones do not.
+set start_fill [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isFiller]} {
-    lassign [$inst getOrigin] x y
-    lappend start_fill [list [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
-      [$inst getPlacementStatus]]
-    odb::dbInst_destroy $inst
+    dict set start_fill [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
 }
-puts "eco_functional: [llength $start_fill] fill cells taken out"
+remove_fillers
+puts "eco_functional: [dict size $start_fill] fill cells taken out"
 
+# The flow's layer range and adjustments, as its global route used them
+source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
 # ==========================================================================
@@ -385,38 +386,8 @@ foreach inst $locked {
 }
 check_placement
 
-set new_boxes {}
 foreach inst $new_cells {
-  set box [$inst getBBox]
-  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set removed_fill {}
-foreach fill $start_fill {
-  lassign $fill name master_name x y orient status
-  set master [$db findMaster $master_name]
-  set x_max [expr {$x + [$master getWidth]}]
-  set y_max [expr {$y + [$master getHeight]}]
-  set overlapped 0
-  foreach box $new_boxes {
-    lassign $box bx0 by0 bx1 by1
-    if {$x < $bx1 && $x_max > $bx0 && $y < $by1 && $y_max > $by0} {
-      set overlapped 1
-      break
-    }
-  }
-  if {$overlapped} {
-    lappend removed_fill $name
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setOrigin $x $y
-  $inst setPlacementStatus $status
-}
-puts "eco_functional: [llength $removed_fill] fill cells under the new cells removed: [lsort $removed_fill]"
-
-foreach inst $new_cells {
-  lassign [$inst getOrigin] x y
+  lassign [$inst getLocation] x y
   puts [format "eco_functional: cell %s %s at (%.3f, %.3f)" [$inst getName] \
     [[$inst getMaster] getName] [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
@@ -486,11 +457,33 @@ puts "eco_functional: $rerouted nets to route: [lsort [dict keys $touched]]"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_functional.rpt
 
+# Every other signal wire is destroyed too, keeping its guides, and the
+# block is routed again from the guides, as release 1.0's ECO round does.
+# Over the kept wires the router's first pass found 856 violations across
+# the block (M1 and M2 spacing, far from the change) and went on ripping up
+# untouched nets, as run 9's round had done before it stopped with
+# DRT-1231.
+set others 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr others
+  }
+}
+puts "eco_functional: $others more signal wires destroyed; the block is routed again from its guides"
+
 set args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_functional_drc.rpt -verbose 1]
 foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
   if {[env_var_exists_and_non_empty $var]} {
     lappend args $flag $::env($var)
   }
+}
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 log_cmd detailed_route {*}$args
 
@@ -503,7 +496,19 @@ if {![design_is_routed]} {
 # Fill and supply connections
 # ==========================================================================
 
+write_db $::env(RESULTS_DIR)/6_0_eco_functional_routed.odb
+
 filler_placement $::env(FILL_CELLS)
+set removed_fill {}
+dict for {name place} $start_fill {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend removed_fill $name
+  } elseif {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $place} {
+    lappend removed_fill $name
+  }
+}
+puts "eco_functional: [llength $removed_fill] start fill cells not laid again in place: [lsort $removed_fill]"
 global_connect
 check_placement
 

@@ -183,22 +183,29 @@ in the requirements was served, so none stands in for another.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs: model tests, the flow through detailed placement into `build/ci` with its checks, `signoff run --only lock,design,bench,coverage,mutants,placement,goals` on that placed database (so the die area and the throughput, latency and frame-time goals are judged), and `signoff run --early` on it. `THREADS` sets the thread count of every step |
+| `make ci` | The test command that CI runs: model tests, the flow through detailed placement into `build/ci` with its checks, `signoff run --only lock,design,bench,coverage,mutants,placement,goals` on that placed database (so the die area and the throughput, latency and frame-time goals are judged), `signoff run --early` on it, and `signoff run signoff/hdr_engine_eco.toml --only lock,design,bench` on release 1.1's patched copy. `THREADS` sets the thread count of every step |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make bench` | Lock, design and bench checks |
 | `make mutants` | Mutants |
-| `make formal` | Equivalence proofs of the two surviving mutants, each with a non-equivalent mutant that must fail (about 4 minutes) |
+| `make formal` | Equivalence proofs of the two surviving mutants, each with a non-equivalent mutant that must fail, and the reset-pulse proof of the register crossing on release 1.1's patched copy (proven) and on release 1.0 (counterexamples found), with its known open case listed (about 5 minutes) |
 | `make place` | Synthesis, floorplan and placement in `build/hdr_engine` |
 | `make cts`, `make route`, `make final` | Clock tree, routing, and fill, final report and GDS (with the withdrawn-shape check on every view) |
 | `make eco` | One ECO round on `FLOW_WORK`'s routed database into `ECO_WORK`: extraction in its own session, slow clock pins moved or buffered, setup then hold repair, legalisation of the new cells only, new guides for the changed nets and a detailed route of the whole block from its guides, final report and GDS (needs about 36 GB). A round that changes nothing passes the routed database on unchanged |
-| `make signoff` | The sign-off run from a clean checkout: empties `FLOW_WORK` and `ECO_WORK`, builds to the GDS (`make final`), runs the ECO round (`make eco`), then `make signoff-run`, `make scan`, `make xcheck`, `make final-checks` and `make withdrawn-check` on the ECO's result. Every check runs even when one fails, and the run fails at the end with the list of failed steps. `FLOW_THREADS` (default 6) sets the thread count. It takes about three to four hours and needs about 36 GB |
-| `make signoff-run` | The sign-off command on `ECO_WORK`'s result, in both modes in one call, into `build/signoff/full` (`SIGNOFF_OUT`), with its figures written to `runs/signoff.csv`; it fails unless the verdict is SIGNOFF PASS |
-| `make views` | The hand-off views (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode) from `VIEWS_WORK`'s routed database (default `build/eco`) into `build/views`, each read back, and the Liberty models checked against the netlist with its SPEF to 1 ps |
+| `make signoff` | The sign-off run from a clean checkout, `make signoff-1.0` then `make signoff-1.1`, failing at the end if either failed. `FLOW_THREADS` (default 6) sets the thread count. It takes about six hours and needs about 40 GB |
+| `make signoff-1.0` | Release 1.0: empties `FLOW_WORK` and `ECO_WORK`, builds to the GDS (`make final`), runs the ECO round (`make eco`), then `make signoff-run`, `make scan`, `make xcheck`, `make final-checks` and `make withdrawn-check` on the ECO's result. Every check runs even when one fails, and the target fails at the end with the list of failed steps. About four hours |
+| `make signoff-1.1` | Release 1.1 on release 1.0's database in `ECO_WORK`: `make eco-synth`, `make eco-functional`, `make signoff-run` with `signoff/hdr_engine_eco.toml`, `make scan`, `make eco-xcheck`, `make final-checks` and `make withdrawn-check` on the functional ECO's result. About two hours |
+| `make signoff-run` | The sign-off command on `ECO_WORK`'s result, in both modes in one call, into `build/signoff/full` (`SIGNOFF_OUT`), with its figures written to `runs/signoff.csv`; it fails unless the verdict is SIGNOFF PASS. `CONFIG=signoff/hdr_engine_eco.toml` judges a functional ECO against its start in `SIGNOFF_START` |
+| `make views` | The hand-off views (GDS, LEF, late and early Liberty per corner, netlists, SPEF per corner, SDC per mode) from `VIEWS_WORK`'s routed database (default `build/eco`) into `build/views`, each read back, and both Liberty models checked against the netlist with its SPEF to 1 ps |
 | `make grid-drop` | The flow's own drop analysis of a database's supply grid, as laid or laid again by the current `pdn.tcl`, for grid comparisons |
 | `make pdn-relay` | Lays the supply grid again on a globally routed database into `RELAY_WORK` (vias only) |
 | `make withdrawn-check` | The withdrawn-shape check on every final view |
 | `make scan` | Scan shift through every chain of the final netlist, and the same on a broken copy that must fail |
 | `make final-checks` | Floorplan targets and utilization over the L, Vt mix, and clock insertion delay, skew and each SRAM's clock slew and offset from its launching registers, on the final database |
 | `make xcheck` | Four-state Icarus run from reset: no control output unknown |
+| `make eco-src` | Release 1.1's sources: copies the RTL, bench, tests, model and flow to `build/release11/src`, applies `eco/patches/*.patch` in name order, and writes the design file that `signoff/hdr_engine_eco.toml` reads |
+| `make eco-bench` | Lock, design and bench checks of release 1.1's patched copy |
+| `make eco-synth` | The patched RTL synthesized once with release 1.0's settings into `build/release11/synth`, the reference netlist of the functional ECO |
+| `make eco-functional` | The functional ECO on `ECO_START`'s final database (release 1.0's, default `build/eco`) into `build/release11/eco`: extraction, `eco/scripts/eco_functional.tcl` with the netlist change of `eco/scripts/reset_hold_netlist.tcl`, the flow's final report and GDS (needs about 40 GB) |
+| `make eco-xcheck` | The four-state run from reset on release 1.1's patched RTL |
 
 `build/` may be a link to a folder outside the checkout.
