@@ -111,7 +111,8 @@ signoff-1.1:
 	$(MAKE) scan SCAN_NETLIST=$(ECO_FUNC_WORK)/$(STAGE_DIR)/6_final.v \
 		SCAN_CHAINS=$(ECO_FUNC_WORK)/$(STAGE_DIR)/scan_chains.txt  || failed="$$failed scan"; \
 	$(MAKE) eco-xcheck                                             || failed="$$failed xcheck"; \
-	$(MAKE) final-checks FLOW_WORK=$(ECO_FUNC_WORK)                || failed="$$failed final-checks"; \
+	$(MAKE) final-checks FLOW_WORK=$(ECO_FUNC_WORK) \
+		FINAL_SDC="flow/constraints/hdr_engine_func.sdc $(ECO_SDC)"    || failed="$$failed final-checks"; \
 	$(MAKE) withdrawn-check FLOW_WORK=$(ECO_FUNC_WORK)             || failed="$$failed withdrawn-check"; \
 	if [ -n "$$failed" ]; then echo "make signoff-1.1: FAIL in$$failed"; exit 1; fi; \
 	echo "make signoff-1.1: every step passed"

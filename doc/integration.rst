@@ -24,8 +24,32 @@ run 9's build exactly, and every figure of run 9 that was compared
 (sign-off's recorded figures, the clock, scan and view figures) is the
 same in run 10.
 
+Release 1.1 is a functional ECO of release 1.0's database (interface
+datasheet, section 5.4). Run 11 made it on run 10's database and signed it
+off, but not yet as one ``make signoff`` call, so release 1.1 is not
+signed off. Its figures differ from run 10's only as the following table
+gives, and every other figure below holds for both releases.
+
+=============================  ==================  ==================
+Figure                         Run 10 (1.0)        Run 11 (1.1)
+=============================  ==================  ==================
+Setup slack, SS                +10.9 ps            +11.1 ps
+Hold slack, FF                 +3.2 ps             +4.2 ps
+Chain 7 (``pclk``)             117 flip-flops      119 flip-flops
+Flip-flops on chains           17,236              17,238
+VSS static drop                1.821%              1.824%
+Constraints of the mode        mode file           mode file and
+                                                   reset-hold crossings
+=============================  ==================  ==================
+
+A top that integrates release 1.1 reads the mode's SDC as delivered, which
+holds the crossings of the reset hold
+(``eco/constraints/hdr_engine_reset_hold.sdc``) after the mode's own
+constraints.
+
 The views are built by ``make views`` from the final database of a work
 folder (section 12), and each view is read back by the tool that uses it.
+Release 1.1's are built by ``make eco-views``.
 
 2. Outline and keep-out
 =======================

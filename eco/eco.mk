@@ -8,6 +8,7 @@ ECO_SRC     := build/release11/src
 ECO_DESIGN  := build/release11/design.json
 ECO_CONFIG  := signoff/hdr_engine_eco.toml
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
+ECO_SDC     := eco/constraints/hdr_engine_reset_hold.sdc
 
 .PHONY: eco-src eco-bench
 
@@ -70,7 +71,7 @@ eco-functional:
 		RUN_LOG_NAME_STEM=6_0_eco_extract run
 	test -s $(ECO_FUNC_WORK)/$(STAGE_DIR)/6_0_eco_in.spef
 	$(ORFS) WORK_HOME=$(ECO_FUNC_WORK) ECO_NETLIST=$(CURDIR)/eco/scripts/reset_hold_netlist.tcl \
-		ECO_SDC=$(CURDIR)/eco/constraints/hdr_engine_reset_hold.sdc \
+		ECO_SDC=$(CURDIR)/$(ECO_SDC) \
 		RUN_SCRIPT=$(CURDIR)/eco/scripts/eco_functional.tcl RUN_LOG_NAME_STEM=6_0_eco_functional run
 	test -s $(ECO_FUNC_WORK)/$(STAGE_DIR)/6_1_fill.odb || { echo "eco-functional: no database written"; exit 1; }
 	$(ORFS) WORK_HOME=$(ECO_FUNC_WORK) do-6_final.sdc do-6_report do-gds
@@ -85,3 +86,12 @@ eco-functional:
 # Four-state run from reset on the patched RTL, in the copy
 eco-xcheck: eco-src
 	sh $(ECO_SRC)/tests/xcheck/run.sh
+
+# ==========================================================================
+# Hand-off views of release 1.1
+# ==========================================================================
+
+.PHONY: eco-views
+
+eco-views:
+	$(MAKE) views VIEWS_WORK=$(ECO_FUNC_WORK) VIEWS_EXTRA_SDC=$(ECO_SDC)

@@ -126,19 +126,21 @@ layout-image:
 # ==========================================================================
 
 FINAL_ODB := $(FLOW_WORK)/$(STAGE_DIR)/6_final.odb
+FINAL_SDC ?= flow/constraints/hdr_engine_func.sdc
 
 # Floorplan targets and utilization over the L, Vt mix, and insertion delay
-# and skew over every register and SRAM clock pin, one corner a session
+# and skew over every register and SRAM clock pin, one corner a session.
+# FINAL_SDC lists the constraint files of the mode, in order.
 final-checks:
 	$(KIT_PYTHON) flow/scripts/check_floorplan.py --odb $(FINAL_ODB) --config flow/config.mk \
 		--outline $(FLOW_WORK)/outline.json
 	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow REPORT_ODB=$(FINAL_ODB) \
-		REPORT_SDC=flow/constraints/hdr_engine_func.sdc REPORT_MACROS=$(FLOW_WORK)/macros.mk \
+		REPORT_SDC="$(FINAL_SDC)" REPORT_MACROS=$(FLOW_WORK)/macros.mk \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/report_placed.tcl \
 		| tee $(FLOW_WORK)/final_cells.rpt
 	set -o pipefail; for corner in slow fast; do \
 		PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow REPORT_ODB=$(FINAL_ODB) \
-			REPORT_SDC=flow/constraints/hdr_engine_func.sdc REPORT_MACROS=$(FLOW_WORK)/macros.mk \
+			REPORT_SDC="$(FINAL_SDC)" REPORT_MACROS=$(FLOW_WORK)/macros.mk \
 			REPORT_CORNER=$$corner REPORT_SPEF=$(FLOW_WORK)/$(STAGE_DIR)/6_final.spef \
 			$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/report_clock_tree.tcl \
 			| tee $(FLOW_WORK)/clock_tree_$$corner.rpt || exit 1; \

@@ -10,6 +10,9 @@ VIEWS_WORK      ?= $(ECO_WORK)
 VIEWS_DIR       ?= $(CURDIR)/build/views
 VIEWS_TEST      ?= 0
 
+# Constraint files read after each mode's own, such as an ECO's crossings
+VIEWS_EXTRA_SDC ?=
+
 # The model and the netlist see the same paths with the same parasitics,
 # so they differ only by the Liberty file's rounding. 1 ps is far below
 # the 8 ps hold uncertainty and far above that rounding, and a model of
@@ -39,7 +42,7 @@ VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFO
 	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEWS_DIR=$(VIEWS_DIR) VIEWS_ODB=$(VIEWS_ODB) \
 	VIEWS_MACROS=$(VIEWS_WORK)/macros.mk VIEWS_TEST=$(VIEWS_TEST) VIEWS_LIBS_SS="$(VIEWS_LIBS_SS)" \
 	VIEWS_LIBS_TT="$(VIEWS_LIBS_TT)" VIEWS_LIBS_FF="$(VIEWS_LIBS_FF)" VIEWS_LEFS="$(VIEWS_LEFS)" \
-	VIEWS_MACRO_COUNT="$(VIEWS_MACRO_COUNT)"
+	VIEWS_MACRO_COUNT="$(VIEWS_MACRO_COUNT)" VIEWS_EXTRA_SDC="$(VIEWS_EXTRA_SDC)"
 VIEWS_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 VIEWS_STA      = sta -no_init -no_splash -exit -threads $(FLOW_THREADS)
 VIEWS_LOG      = $(VIEWS_DIR)/work

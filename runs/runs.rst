@@ -41,6 +41,7 @@ trial  detailed placement   -380.0  -40.43      -8.5      not run    not run   9
 10     global route         +0.4    0.00        met       0          not run   105,104  run10_signoff.rst
 10     detailed route       +11.5   0.00        -1.7      n/a        0         105,104  run10_signoff.rst
 10     ECO round            +10.9   0.00        +3.2      n/a        0         105,162  run10_signoff.rst
+11     functional ECO       +11.1   0.00        +4.2      n/a        0         105,186  run11_eco.rst
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 
 Run 1 used the first integrated RTL with ``WT_ENTRIES`` = 64. Run 2 used
@@ -91,3 +92,9 @@ no corner (hold -1.71 ps; sign-off was not run on the flow's database in
 run 10, and on run 9's identical database it read +0.148 ps). Its ECO
 row is sign-off's on the round's result (SIGNOFF PASS,
 ``signoff_run10.txt``; ``--release``: ``signoff_run10_release.txt``).
+
+Run 11 is release 1.1's functional ECO on run 10's database after its
+ECO round (``run11_eco.rst``). Its row is sign-off's with
+``signoff/hdr_engine_eco.toml`` on the ECO's result; the flow's final
+report, which now reads its parasitics per corner, read the same setup
+(+11.07 ps) and hold (+4.17 ps).

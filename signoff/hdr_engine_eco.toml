@@ -115,7 +115,7 @@ reason = "core_rst and apb_reset_c, each through sync_2ff into pclk (u_core_hold
 [[crossing]]
 scheme = "reset"
 modes  = ["func"]
-from   = ["u_reset_apb.stage2_n", "u_reset_core_p.stage2_n", "u_apb_regs.core_in_reset", "u_apb_regs.u_core_hold_sync.q", "u_apb_regs.u_apb_hold_sync.q"]
+from   = ["u_reset_apb.stage2_n", "u_reset_core_p.stage2_n", "u_apb_regs.core_in_reset", "u_apb_regs.u_core_hold_sync.q"]
 to     = ["u_apb_regs.u_reset_cross_c.stage1_n", "u_apb_regs.u_reset_cross_c.stage2_n"]
 reason = "reset of the register crossing's pclk end, asserted asynchronously into the clk end and released through reset_sync u_reset_cross_c"
 
@@ -161,14 +161,7 @@ reason = "reserved fields of the gyro record (interface datasheet, section 1.3)"
 [frozen]
 start  = "$start/results/asap7/hdr_engine/base/6_final.odb"
 keep   = ["pins", "pin_order", "outline", "placement"]
-reason = "the fill cells that the new cells replace, which eco_functional.tcl lists; every other start cell keeps its place"
-except = [
-          "FILLER_10_4873", "FILLER_11_4873", "FILLER_11_4887", "FILLER_11_4889", "FILLER_12_4862",
-          "FILLER_12_4884", "FILLER_13_4863", "FILLER_14_4713", "FILLER_14_4740", "FILLER_15_4709",
-          "FILLER_15_4731", "FILLER_15_4753", "FILLER_16_4764", "FILLER_17_4739", "FILLER_17_4761",
-          "FILLER_18_4732", "FILLER_19_4747", "FILLER_21_4730", "FILLER_21_4744", "FILLER_21_4750",
-          "FILLER_30_4746", "FILLER_31_4739", "FILLER_31_4761", "FILLER_33_4734", "FILLER_33_4744",
-          "FILLER_34_4745", "FILLER_35_4734"]
+reason = "a functional ECO on release 1.0's routed block adds cells on free sites and moves no start cell"
 
 # ==========================================================================
 # ECO figures

@@ -303,7 +303,7 @@ foreach cell $eco_cells {
       }
       <tie_high> {
         incr tie_count
-        set tie [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_L] "eco_tie_$tie_count"]
+        set tie [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_L] "eco_tie_high_$tie_count"]
         $tie setOrigin [lindex $origin 0] [lindex $origin 1]
         $tie setPlacementStatus PLACED
         lappend new_cells $tie
@@ -319,6 +319,13 @@ foreach cell $eco_cells {
     }
     [$inst findITerm $pin] connect $net
     dict set touched [$net getName] $net
+  }
+}
+
+# A Verilog netlist keeps cells and nets in one name space
+foreach inst $new_cells {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    error "eco_functional: new cell [$inst getName] has the name of a net"
   }
 }
 

@@ -50,27 +50,27 @@ set eco_cells {
     {A <in_reset_n> B eco_core_hold_n Y u_apb_regs.core_held_n}}
   {eco_core_held                               NAND2x1_ASAP7_75t_R u_apb_regs.core_in_reset$_DFF_P_
     {A <in_reset_n> B eco_core_hold_n Y u_apb_regs.core_held}}
-  {eco_core_error                              OR2x2_ASAP7_75t_R   u_reset_core_p.stage2_n$_DFF_PN0_
+  {eco_core_error_or                           OR2x2_ASAP7_75t_R   u_reset_core_p.stage2_n$_DFF_PN0_
     {A <core_reset_p> B u_apb_regs.core_held Y eco_core_error}}
   {eco_cross_hold_clear                        NOR2x1_ASAP7_75t_R  u_reset_apb_c.stage2_n$_DFF_PN0_
     {A <apb_reset> B eco_core_error Y eco_cross_hold_clear_n}}
   {eco_core_side_reset                         OR2x2_ASAP7_75t_R   u_reset_apb_c.stage2_n$_DFF_PN0_
     {A <apb_reset_c> B u_apb_regs.cross_hold_c Y eco_apb_reset_c_held}}
 
-  {eco_local_access_low                        AND3x1_ASAP7_75t_R  u_apb_regs.psel_q$_DFF_P_
+  {eco_local_access_low_and                    AND3x1_ASAP7_75t_R  u_apb_regs.psel_q$_DFF_P_
     {A <qn:u_apb_regs.paddr_q[3]$_DFF_P_> B <qn:u_apb_regs.paddr_q[4]$_DFF_P_>
      C <qn:u_apb_regs.paddr_q[5]$_DFF_P_> Y eco_local_access_low}}
-  {eco_local_access_mid                        AND3x1_ASAP7_75t_R  u_apb_regs.psel_q$_DFF_P_
+  {eco_local_access_mid_and                    AND3x1_ASAP7_75t_R  u_apb_regs.psel_q$_DFF_P_
     {A <qn:u_apb_regs.paddr_q[6]$_DFF_P_> B <qn:u_apb_regs.paddr_q[7]$_DFF_P_>
      C <qn:u_apb_regs.paddr_q[8]$_DFF_P_> Y eco_local_access_mid}}
-  {eco_local_access_high                       AND3x1_ASAP7_75t_R  u_apb_regs.psel_q$_DFF_P_
+  {eco_local_access_high_and                   AND3x1_ASAP7_75t_R  u_apb_regs.psel_q$_DFF_P_
     {A <qn:u_apb_regs.paddr_q[9]$_DFF_P_> B <qn:u_apb_regs.paddr_q[10]$_DFF_P_>
      C <qn:u_apb_regs.paddr_q[11]$_DFF_P_> Y eco_local_access_high}}
   {eco_local_access                            AND3x1_ASAP7_75t_R  u_apb_regs.psel_q$_DFF_P_
     {A eco_local_access_low B eco_local_access_mid C eco_local_access_high Y u_apb_regs.local_access}}
-  {eco_start_allowed                           OR2x2_ASAP7_75t_R   u_apb_regs.psel_q$_DFF_P_
+  {eco_start_allowed_or                        OR2x2_ASAP7_75t_R   u_apb_regs.psel_q$_DFF_P_
     {A u_apb_regs.local_access B eco_apb_hold_n Y eco_start_allowed}}
-  {eco_psel                                    INVx1_ASAP7_75t_R   u_apb_regs.psel_q$_DFF_P_
+  {eco_psel_invert                             INVx1_ASAP7_75t_R   u_apb_regs.psel_q$_DFF_P_
     {A <qn:u_apb_regs.psel_q$_DFF_P_> Y eco_psel}}
   {eco_start_n                                 NAND2x1_ASAP7_75t_R u_apb_regs.psel_q$_DFF_P_
     {A eco_psel B eco_start_allowed Y eco_psel_allowed_n}}

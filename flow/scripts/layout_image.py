@@ -51,7 +51,7 @@ def dump(odb_path, out_path):
         json.dump(record, handle)
 
 
-def render(record, out_path, width):
+def render(record, out_path, width, highlight=(), window=None):
     import klayout.db as kdb
     import klayout.lay as klay
 
@@ -70,6 +70,7 @@ def render(record, out_path, width):
     pin_layer = layer("pins", "#ffff00")
     unit_layers = [(prefix, layer(prefix, colour)) for prefix, colour in UNITS]
     other_layer = layer("other", OTHER)
+    highlight_layer = layer("highlight", "#ffffff")
 
     def rect(index, coords):
         top.shapes(index).insert(kdb.DBox(*coords))
@@ -83,7 +84,7 @@ def render(record, out_path, width):
             rect(macro_layer, coords)
             continue
         index = next((index for prefix, index in unit_layers if name.startswith(prefix)), other_layer)
-        rect(index, coords)
+        rect(highlight_layer if name in highlight else index, coords)
     for coords in record["pins"]:
         rect(pin_layer, [coords[0] - 0.4, coords[1] - 0.4, coords[2] + 0.4, coords[3] + 0.4])
 
@@ -100,8 +101,13 @@ def render(record, out_path, width):
         props.dither_pattern = 1 if index == die_layer else 0
         view.insert_layer(view.end_layers(), props)
     view.max_hier()
-    view.zoom_box(kdb.DBox(x0 - 5, y0 - 5, x1 + 5, y1 + 5))
-    height = int(width * (y1 - y0 + 10) / (x1 - x0 + 10))
+    if window:
+        x0, y0, x1, y1 = window
+        margin = 0.0
+    else:
+        margin = 5.0
+    view.zoom_box(kdb.DBox(x0 - margin, y0 - margin, x1 + margin, y1 + margin))
+    height = int(width * (y1 - y0 + 2 * margin) / (x1 - x0 + 2 * margin))
     view.save_image(out_path, width, height)
 
 
@@ -111,6 +117,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1500)
     parser.add_argument("--dump-to")
+    parser.add_argument("--highlight", help="file of instance names drawn in white")
+    parser.add_argument("--window", help="x0,y0,x1,y1 in um; default the whole die")
     args = parser.parse_args()
 
     if args.dump_to:
@@ -124,7 +132,12 @@ def main():
                        stdout=subprocess.DEVNULL)
         with open(data) as handle:
             record = json.load(handle)
-    render(record, args.out, args.width)
+    highlight = set()
+    if args.highlight:
+        with open(args.highlight) as handle:
+            highlight = set(handle.read().split())
+    window = [float(value) for value in args.window.split(",")] if args.window else None
+    render(record, args.out, args.width, highlight, window)
     print(f"layout_image: {args.out}")
 
 

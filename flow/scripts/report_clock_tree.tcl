@@ -37,7 +37,9 @@ foreach lib $macro_libs {
 read_db $::env(REPORT_ODB)
 source $::env(FLOW_DIR)/scripts/set_rc.tcl
 set ::clock_tree_built 1
-read_sdc $::env(REPORT_SDC)
+foreach sdc $::env(REPORT_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 if {$::env(REPORT_SPEF) != ""} {
   read_spef $::env(REPORT_SPEF)

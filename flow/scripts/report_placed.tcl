@@ -31,7 +31,9 @@ foreach {corner tag} {slow SS fast FF} {
 
 read_db $::env(REPORT_ODB)
 source $::env(FLOW_DIR)/scripts/set_rc.tcl
-read_sdc $::env(REPORT_SDC)
+foreach sdc $::env(REPORT_SDC) {
+  read_sdc $sdc
+}
 estimate_parasitics -placement
 
 # ==========================================================================

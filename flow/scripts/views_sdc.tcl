@@ -17,6 +17,11 @@ read_spef $::env(VIEWS_DIR)/hdr_engine_SS.spef
 
 set ::clock_tree_built 1
 read_sdc flow/constraints/hdr_engine_$mode.sdc
+if {[info exists ::env(VIEWS_EXTRA_SDC)]} {
+  foreach sdc $::env(VIEWS_EXTRA_SDC) {
+    read_sdc $sdc
+  }
+}
 write_sdc -no_timestamp $::env(VIEWS_DIR)/hdr_engine_$mode.sdc
 
 # The Liberty model is written from a copy without driving cells, because
