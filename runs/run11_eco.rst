@@ -24,11 +24,12 @@ Step                            Result
 ``make eco-functional``         24 cells added, routed to 0 violations
 final report (per corner)       setup +11.07 ps, hold +4.17 ps
 ``signoff run`` (first)         27 passed, crossings and frozen failed
-``signoff run`` (second)        see section 6
-``signoff run --release``       see section 6
+``signoff run --release``       SIGNOFF PASS, 30 passed, record 22 of 22
+``signoff run`` (last)          not finished when this record was written
 ``make scan``                   8 chains pass, broken copy fails on 2 and 5
 ``make eco-xcheck``             pass, no unknown control output
-``make final-checks``           see section 6
+``make final-checks``           pass
+``make eco-views``              every view built and read back
 ==============================  ==============================================
 
 The first ``make eco-functional`` routed the block and then stopped in its
@@ -213,7 +214,59 @@ cells to that check.
 7. Sign-off
 ===========
 
-@SIGNOFF@
+The first full run (``make signoff-run CONFIG=signoff/hdr_engine_eco.toml``,
+``-j 12 --record``) passed 27 checks and failed two on the configuration
+itself:
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed, 302 s
+           fail reset/u_reset_apb.stage2_n: u_apb_regs.u_apb_hold_sync.q: matches no crossing
+   FAIL  frozen       4 of 5 items passed, 352 s
+           fail listed: 75 frozen.except names that match no change: FILLER_11_4873, ...
+
+``u_apb_hold_sync`` no longer feeds ``u_reset_cross_c`` since the patch
+was changed after the review (finding E3), so it was taken out of the
+reset crossing's sources, and the fill cells were taken out of
+``[frozen] except``, because sign-off's placement comparison does not
+count fill. Both checks then passed alone (``--only
+crossings,frozen``: 9 of 9 and 4 of 4). Every other figure of that run is
+in section 6.
+
+``signoff run signoff/hdr_engine_eco.toml -D work=build/release11/eco
+-D start=build/eco -j 8 --release`` on the same build then gave
+SIGNOFF PASS with 30 checks passed and 4 N/A, ``record`` passing 22 of 22
+items against ``runs/signoff.csv`` (``runs/signoff_run11_release.txt``):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed
+   PASS  crossings    9 of 9 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS hdr_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+A second full run without ``--release``, beside it, was killed by the
+kernel for memory (the sign-off process held 12.5 GB). It was started
+again beside CI and had not finished when this record was written, so
+the full run with the corrected configuration is the release run above.
+
+The project's checks on the ECO's result: ``make scan`` passed (eight
+chains: seven of 2,445 or 2,446 flip-flops on ``clk`` and one of 119 on
+``pclk``, 17,238 flip-flops on chains, the broken copy failing on chains
+2 and 5), ``make eco-xcheck`` passed (3,302 ``clk`` and 609 ``pclk``
+edges, no unknown control output), ``make final-checks`` passed with the
+ECO's constraints (utilization 52.53%, SLVT 5.8%, no failing endpoint;
+read with the mode file alone, the placed report shows the four
+``pclk`` to ``RESETN`` paths of ``u_reset_cross_c`` failing by up to
+417 ps as unconstrained crossings, which is why the check now takes
+``FINAL_SDC``), and the withdrawn-shape check passed on every view.
+``make eco-views`` built every view of release 1.1 and read it back, with
+both Liberty models within 0.001 ps of the netlist and its SPEF at SS, TT
+and FF (earliest output arrival 24.62 ps before the late model's at SS,
+``sin_ready``, and equal to the early model's).
 
 8. Not run or open
 ==================
