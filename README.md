@@ -32,10 +32,14 @@ yet**. Run 11 made the ECO on run 10's database and gave SIGNOFF PASS with
 (`runs/run11_eco.rst`).
 
 Figures below come from run 11's sign-off runs of the functional ECO
-(`runs/signoff_run11.txt`, `runs/signoff_run11_release.txt`) unless a source says otherwise, on the RTL and bench of
+unless a source says otherwise, on the RTL and bench of
 release 1.1 (release 1.0's with `eco/patches/` applied). The figures of
 release 1.0 are in `runs/run10_signoff.rst` and the comparison in
-`runs/run11_eco.rst`, section 6.
+`runs/run11_eco.rst`, section 6. The release run
+(`runs/signoff_run11_release.txt`) gave SIGNOFF PASS; the first full run
+(`runs/signoff_run11.txt`), which wrote the ECO's rows of
+`runs/signoff.csv`, failed `crossings` and `frozen` on two entries of the
+configuration that were then corrected, and gave the same figures.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
