@@ -25,7 +25,7 @@ Step                            Result
 final report (per corner)       setup +11.07 ps, hold +4.17 ps
 ``signoff run`` (first)         27 passed, crossings and frozen failed
 ``signoff run --release``       SIGNOFF PASS, 30 passed, record 22 of 22
-``signoff run`` (last)          not finished when this record was written
+``signoff run`` (last)          SIGNOFF PASS, 29 passed, 5 N/A
 ``make scan``                   8 chains pass, broken copy fails on 2 and 5
 ``make eco-xcheck``             pass, no unknown control output
 ``make final-checks``           pass
@@ -249,9 +249,13 @@ items against ``runs/signoff.csv`` (``runs/signoff_run11_release.txt``):
    SIGNOFF PASS hdr_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 A second full run without ``--release``, beside it, was killed by the
-kernel for memory (the sign-off process held 12.5 GB). It was started
-again beside CI and had not finished when this record was written, so
-the full run with the corrected configuration is the release run above.
+kernel for memory (the sign-off process held 12.5 GB). Started again
+with ``-j 4`` (``make signoff-run``, ``runs/signoff_run11.txt``), it gave
+SIGNOFF PASS with 29 checks passed and 5 N/A (``record`` wrote its
+figures), with every figure equal to the first run's. The first run's
+output is ``runs/signoff_run11_first.txt``. Release 1.0's configuration
+on run 10's database, at the same commit, gave SIGNOFF PASS with 29
+checks passed (``runs/signoff_run11_release10_check.txt``).
 
 The project's checks on the ECO's result: ``make scan`` passed (eight
 chains: seven of 2,445 or 2,446 flip-flops on ``clk`` and one of 119 on

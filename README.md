@@ -35,11 +35,15 @@ Figures below come from run 11's sign-off runs of the functional ECO
 unless a source says otherwise, on the RTL and bench of
 release 1.1 (release 1.0's with `eco/patches/` applied). The figures of
 release 1.0 are in `runs/run10_signoff.rst` and the comparison in
-`runs/run11_eco.rst`, section 6. The release run
-(`runs/signoff_run11_release.txt`) gave SIGNOFF PASS; the first full run
-(`runs/signoff_run11.txt`), which wrote the ECO's rows of
-`runs/signoff.csv`, failed `crossings` and `frozen` on two entries of the
-configuration that were then corrected, and gave the same figures.
+`runs/run11_eco.rst`, section 6. With the corrected configuration the
+full run (`make signoff-run`, `runs/signoff_run11.txt`) gave SIGNOFF PASS
+with 29 checks passed and 5 N/A, and the release run
+(`runs/signoff_run11_release.txt`) SIGNOFF PASS with 30 passed and 4 N/A.
+The first full run (`runs/signoff_run11_first.txt`) failed `crossings`
+and `frozen` on two entries of the configuration, which were then
+corrected, and gave the same figures. Release 1.0's configuration gave
+SIGNOFF PASS on its own database at the same commit
+(`runs/signoff_run11_release10_check.txt`, 29 passed).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
