@@ -36,10 +36,10 @@ mutants:
 xcheck:
 	sh tests/xcheck/run.sh
 
-formal: eco-src
+formal:
 	bash tests/formal/merge_scale_sum/run.sh
 	bash tests/formal/cdc_req_new/run.sh
-	bash eco/formal/reset_pulse/run.sh
+	bash tests/formal/reset_pulse/run.sh
 
 # ==========================================================================
 # Flow
@@ -47,7 +47,6 @@ formal: eco-src
 
 include flow/flow.mk
 include flow/views.mk
-include eco/eco.mk
 
 # ==========================================================================
 # Continuous integration
@@ -61,32 +60,17 @@ ci: model-test
 		-D work=$(patsubst $(CURDIR)/%,%,$(CI_WORK)) -D database=$(notdir $(CI_PLACED_ODB)) \
 		--out build/signoff/ci
 	signoff run $(CONFIG) --early $(CI_PLACED_ODB) --out build/signoff/early
-	$(MAKE) eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/ci_eco
 
 # ==========================================================================
 # Sign-off
 # ==========================================================================
 
-# Release 1.0 is built from an empty work folder, with its ECO round, and
-# signed off (signoff-1.0). The functional ECO of release 1.1 is then made
-# on that database and signed off with its own configuration (signoff-1.1).
-# Work folders are emptied first, because the flow remakes a stage only
-# when its input files change and never when a project script does. Every
-# step after a build runs even when an earlier one fails, and each half
-# fails at its end with the list of failed steps. The two halves take about
-# four and two hours, so they can also run in two sessions, as long as
-# ECO_WORK is kept between them.
-.PHONY: signoff-1.0 signoff-1.1
-
+# The block is built from an empty work folder, with its ECO round, and
+# signed off. Work folders are emptied first, because the flow remakes a
+# stage only when its input files change and never when a project script
+# does. Every step after the build runs even when an earlier one fails, and
+# the target fails at its end with the list of failed steps.
 signoff:
-	failed=""; \
-	$(MAKE) signoff-1.0 || failed="$$failed signoff-1.0"; \
-	$(MAKE) signoff-1.1 || failed="$$failed signoff-1.1"; \
-	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
-
-signoff-1.0:
 	rm -rf $(FLOW_WORK) $(ECO_WORK)
 	failed=""; \
 	$(MAKE) final FLOW_WORK=$(FLOW_WORK)                           || failed="$$failed final"; \
@@ -97,35 +81,15 @@ signoff-1.0:
 	$(MAKE) xcheck                                                 || failed="$$failed xcheck"; \
 	$(MAKE) final-checks FLOW_WORK=$(ECO_WORK)                     || failed="$$failed final-checks"; \
 	$(MAKE) withdrawn-check FLOW_WORK=$(ECO_WORK)                  || failed="$$failed withdrawn-check"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.0: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff-1.0: every step passed"
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
-signoff-1.1:
-	test -s $(ECO_WORK)/$(STAGE_DIR)/6_final.odb || { echo "signoff-1.1: no release 1.0 database in $(ECO_WORK)"; exit 1; }
-	rm -rf build/release11
-	failed=""; \
-	$(MAKE) eco-synth                                              || failed="$$failed eco-synth"; \
-	$(MAKE) eco-functional ECO_START=$(ECO_WORK)                   || failed="$$failed eco-functional"; \
-	$(MAKE) signoff-run CONFIG=$(ECO_CONFIG) ECO_WORK=$(ECO_FUNC_WORK) \
-		SIGNOFF_OUT=build/signoff/eco_full SIGNOFF_START=$(ECO_WORK) || failed="$$failed signoff-run"; \
-	$(MAKE) scan SCAN_NETLIST=$(ECO_FUNC_WORK)/$(STAGE_DIR)/6_final.v \
-		SCAN_CHAINS=$(ECO_FUNC_WORK)/$(STAGE_DIR)/scan_chains.txt  || failed="$$failed scan"; \
-	$(MAKE) eco-xcheck                                             || failed="$$failed xcheck"; \
-	$(MAKE) final-checks FLOW_WORK=$(ECO_FUNC_WORK) \
-		FINAL_SDC="flow/constraints/hdr_engine_func.sdc $(ECO_SDC)"    || failed="$$failed final-checks"; \
-	$(MAKE) withdrawn-check FLOW_WORK=$(ECO_FUNC_WORK)             || failed="$$failed withdrawn-check"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.1: FAIL in$$failed"; exit 1; fi; \
-	echo "make signoff-1.1: every step passed"
-
-# The sign-off command on the ECO's result, in both modes in one call, its
-# figures written to runs/signoff.csv. CONFIG=$(ECO_CONFIG) judges the
-# functional ECO in ECO_WORK against its start in SIGNOFF_START. The command exits 0 on SIGNOFF OPEN
-# too, so only SIGNOFF PASS passes here.
-SIGNOFF_OUT   ?= build/signoff/full
-SIGNOFF_START ?= $(ECO_WORK)
+# The sign-off command on the ECO round's result, in both modes in one
+# call, its figures written to runs/signoff.csv. The command exits 0 on
+# SIGNOFF OPEN too, so only SIGNOFF PASS passes here.
+SIGNOFF_OUT ?= build/signoff/full
 signoff-run:
 	mkdir -p $(dir $(SIGNOFF_OUT))
 	set -o pipefail; signoff run $(CONFIG) -D work=$(patsubst $(CURDIR)/%,%,$(ECO_WORK)) \
-		$(if $(filter $(ECO_CONFIG),$(CONFIG)),-D start=$(patsubst $(CURDIR)/%,%,$(SIGNOFF_START))) \
 		-j $(FLOW_THREADS) --record --out $(SIGNOFF_OUT) | tee $(SIGNOFF_OUT).txt
 	grep -q "SIGNOFF PASS" $(SIGNOFF_OUT).txt || { echo "signoff-run: not signed off"; exit 1; }

@@ -132,11 +132,11 @@ gives the outcome.
      - Fractions run to 256, and a far flag makes the corner assignment take the far sample (specification, sections 4.4 and 4.6).
      - Bench run ``zero_weight``: an identity pose with weights that send the short exposure, and every pixel, edges included, is checked against the input sample without the model. A model test checks the identity pose on a whole small image.
 
-3. Review of the reset hold, release 1.1
-========================================
+3. Review of the reset hold
+===========================
 
-Release 1.1 changes the reset architecture of the register crossing
-(interface datasheet, section 5.4). The patch was read against the
+The reset hold changes the reset architecture of the register crossing
+(interface datasheet, section 5.4). The change was read against the
 requirements and the datasheet's reset section by working reset cases
 through it, cycle by cycle, with the clock edges in any order, and each
 case was shown in simulation or by a proof. The following table gives the
@@ -153,31 +153,86 @@ findings, including the one that started the change.
      - Covered by
    * - E1
      - fixed
-     - Release 1.0: ``rst_n`` is low for one step with no ``clk`` edge in it. The ``clk`` end of the crossing leaves reset before ``core_in_reset`` has cleared the request toggle, takes the old toggle as a request, and when the toggle is cleared takes it again, so one write is made twice after the reset. A short ``presetn`` pulse does the same.
-     - The ``clk`` end is held in reset by ``u_reset_cross_c`` until the ``pclk`` end has been reset and released, and ``core_reset_p`` asserts that hold at once (patch ``01_apb_regs_reset_hold``).
-     - ``make formal``, reset-pulse proof, property ``access``: proven on release 1.1, counterexample on release 1.0. Bench run with reset pulses from under one cycle to the minimum (run record of release 1.1).
+     - Without the hold: ``rst_n`` is low for one step with no ``clk`` edge in it. The ``clk`` end of the crossing leaves reset before ``core_in_reset`` has cleared the request toggle, takes the old toggle as a request, and when the toggle is cleared takes it again, so one write is made twice after the reset. A short ``presetn`` pulse does the same.
+     - The ``clk`` end is held in reset by ``u_reset_cross_c`` until the ``pclk`` end has been reset and released, and ``core_reset_p`` asserts that hold at once (``apb_regs``).
+     - ``make formal``, reset-pulse proof, property ``access``: proven (the counterexample without the hold is in run 11's record). Bench reset runs with pulses from under one cycle to the minimum.
    * - E2
      - fixed
-     - Release 1.0: a transfer starts just after a short ``rst_n`` pulse, the late ``pclk`` reset clears its toggle, and the transfer completes with ``apb_pslverr`` = 0 and old read data while ``clk`` has not run.
+     - Without the hold: a transfer starts just after a short ``rst_n`` pulse, the late ``pclk`` reset clears its toggle, and the transfer completes with ``apb_pslverr`` = 0 and old read data while ``clk`` has not run.
      - ``core_held`` (``core_in_reset`` or the ``clk`` end's core reset seen through ``u_core_hold_sync``) ends a crossing access with an error, and crossing accesses wait for ``apb_hold`` after ``presetn``.
-     - ``make formal``, reset-pulse proof, property ``acknowledge``: proven on release 1.1, counterexample on release 1.0.
+     - ``make formal``, reset-pulse proof, property ``acknowledge``: proven (the counterexample without the hold is in run 11's record).
    * - E3
      - fixed
-     - First version of the patch: with ``clk`` stopped, a ``presetn`` pulse held the whole APB sequencer in reset through ``apb_hold``, so a read of ID or BRIDGE never completed, where release 1.0 answers it (datasheet, section 2.1).
+     - First version of the hold: with ``clk`` stopped, a ``presetn`` pulse held the whole APB sequencer in reset through ``apb_hold``, so a read of ID or BRIDGE never completed, which the datasheet requires (section 2.1).
      - Only crossing accesses wait for ``apb_hold``. ID and BRIDGE are answered as soon as the ``pclk`` domain leaves reset (datasheet, section 5.2).
      - ``make formal``, reset-pulse proof: a local read completes with ``clk`` stopped, and the rejected version fails the same check.
    * - E4
      - open
      - A pulse on ``rst_n`` or ``presetn`` at the limit of the synchronizer cells' minimum reset pulse width resets the pin's ``clk`` synchronizer and not its ``pclk`` one. The ``clk`` end of the crossing leaves reset while the request toggle is still set and repeats the last access, which can be a write.
-     - None in release 1.1. The datasheet (section 5.4) states that such a pulse is not covered. A four-phase reset handshake, in which only the ``pclk`` end resets the ``clk`` end and waits for its confirmation, closes it at about 50 lines of RTL and was left for a later release.
+     - None. The datasheet (section 5.4) states that such a pulse is not covered. A four-phase reset handshake, in which only the ``pclk`` end resets the ``clk`` end and waits for its confirmation, would close it at about 50 lines of RTL.
      - ``make formal``, reset-pulse proof with one reset input per synchronizer: listed as a known open counterexample.
    * - E5
      - open
      - As E4, but the pulse reaches only the pin's ``pclk`` synchronizer while ``clk`` is stopped. The ``pclk`` end leaves reset before the ``clk`` end has cleared its acknowledge toggle, and the next crossing read completes at once with the previous read's data. No register is written.
-     - None in release 1.1, as E4.
+     - None, as E4.
      - As E4.
    * - E6
      - open
      - The asynchronous reset of ``u_reset_cross_c`` is driven by logic of five ``pclk`` signals, three of them scan flip-flops. Only its release can glitch, which at worst holds the ``clk`` end for one more cycle. In test it is an internally generated reset.
-     - None. Recovery at those pins is bounded by one ``clk`` period in the ECO's constraints, and sign-off's crossing check judges the listed reset crossing.
-     - Sign-off ``crossings`` and ``slack`` on the ECO's result.
+     - None. Recovery at those pins is bounded by one ``clk`` period in the constraints, and sign-off's crossing check judges the listed reset crossing.
+     - Sign-off ``crossings`` and ``slack``.
+
+4. Review of reset assertion at the ports
+=========================================
+
+The handshake outputs of both domains are gated as their reset is
+asserted, the register read decides its error from one settled value, and
+the SLVT limit is checked. The change was read against the requirements,
+the specification's reset section and the datasheet by working reset
+cases through the RTL, cycle by cycle. The following table gives the
+findings, including those that started the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 29 29
+
+   * - No.
+     - Outcome
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - fixed
+     - ``rst_n`` falls 300 ps after a ``clk`` edge at which ``gyro_ready`` and ``sin_ready`` are high with their valids. Both outputs are registers, so the record and the beat are transferred at the next edge, where ``pose_unit`` clears ``ready_q``: the record is lost and the beat dropped. ``presetn`` falling while ``apb_pready`` is high lets the transfer complete in the same way.
+     - ``sin_ready``, ``gyro_ready``, ``mout_valid`` and the debug strobes are gated by ``core_rst``, and ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` by ``apb_reset``, from the assertion (specification, section 2.2; interface datasheet, sections 5.1 and 5.2).
+     - Bench reset runs: each reset falls in a cycle in which a handshake output and its partner are high, and nothing may be transferred at the next edge. Fails on the previous RTL (run 12's record).
+   * - A2
+     - fixed
+     - A read of a ``clk`` register has its acknowledge through the synchronizer, and ``rst_n`` falls a few tens of picoseconds before the ``pclk`` edge at which ``apb_pready`` rises. ``apb_pslverr`` and the 32 ``apb_prdata`` flip-flops each sample the raw ``core_reset_p``, so the transfer can end with ``apb_pslverr`` = 0 and part of the data cleared.
+     - The error is taken from ``core_held``, which is registered. A transfer whose ``apb_pready`` rises at the first ``pclk`` edge after the fall ends normally (interface datasheet, section 5.1).
+     - Bench run ``reset_core``: the fall of ``rst_n`` swept across a crossing read. ``make formal``, reset-pulse proof, property ``in_flight``: proven, and the previous form of the error fails it.
+   * - A3
+     - fixed
+     - The SLVT share of the final database was printed by ``make final-checks`` but never compared with the specification's 28%, so any share passed.
+     - ``flow/scripts/report_placed.tcl`` fails above the limit, or without one.
+     - ``make flow-tests``: a placed database with every cell moved to SLVT fails, and so does a run without a limit. ``make final-checks`` in run 12.
+   * - A4
+     - not changed
+     - The ``clk`` end of the register crossing takes ``apb_reset_c`` and ``cross_hold_c`` as a synchronous reset while ``clk`` keeps running, so its flip-flops can see the assertion at different edges.
+     - None. Every effect that outlives the reset is decided by one flip-flop, ``access`` for a register write or a STATUS clear and ``tbl_req`` for a table write, which has a full ``clk`` cycle to settle before its loads sample it, as ``core_in_reset`` has on ``pclk``. A settling stage in front of the ``clk`` end's reset delays that reset by one cycle, and the reset-pulse proof then finds a repeated access (``access``, ``acknowledge`` and ``in_flight`` fail).
+     - ``make formal``, reset-pulse proof. Bench run ``reset_apb``.
+   * - A5
+     - fixed
+     - First version of the change: the ``clk`` gates had a reset synchronizer of their own. A pulse at the limit of the cells' minimum pulse width could reach it and not ``u_reset_core``, so the gates closed while the logic behind them ran on, and a pixel, beat or record was lost or taken twice.
+     - The gates use ``core_rst`` itself, so they close and open with the registers behind them.
+     - Bench reset runs.
+   * - A6
+     - open
+     - The handshake outputs fall a propagation delay after the pin: through the synchronizer's asynchronous clear, the ``core_rst`` or ``apb_reset`` tree and the gate. A fall that comes less than that delay and the port's output delay before an edge can still be seen as high by the partner at that edge.
+     - The datasheet states the window (sections 5.1 and 5.2). The path from the pin through the clear arc is not timed by the constraints.
+     - None.
+   * - A7
+     - fixed
+     - The specification listed four synchronizers and only the interrupt and reset crossings.
+     - Sections 2.1 and 2.2 list the reset hold's synchronizers and the gates.
+     - None needed.

@@ -145,7 +145,8 @@ Interface                   Clock     Input delay  Output delay
 ==========================  ========  ===========  ============
 
 Every input is registered before any logic and every output comes from a
-register, except ``mout_ready``, which moves the output register in the
+register, the handshake outputs through a gate with their domain's reset
+(section 6), except ``mout_ready``, which moves the output register in the
 cycle it arrives (interface datasheet, section 1.5). Minimum delays are
 0 ps at every port. The block's sign-off drives each input from a
 BUFx2_ASAP7_75t_R and loads each output with 10 fF, with 28 ps setup and
@@ -194,7 +195,10 @@ for the top's clock tree to balance against.
 ``rst_n`` (core) and ``presetn`` (APB) are active low, asserted
 asynchronously and released through a two-stage synchronizer in each
 domain that uses them. Both ends of the register crossing are cleared by
-either reset. The following table gives the minimum assertion of each
+either reset. The handshake outputs of each domain (``sin_ready``,
+``gyro_ready``, ``mout_valid`` and the debug strobes for ``rst_n``;
+``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` for
+``presetn``) are gated low from the fall of the pin. The following table gives the minimum assertion of each
 reset, which covers the slower synchronizer and the longest pipeline
 that the reset must clear (specification, section 2.2).
 

@@ -109,12 +109,15 @@ Bits       Field       Meaning
 78:72      SLOT        timestamp in track slots (1/64 frame period), modulo
                        128; selects the track entry that is written
 71:64      reserved    ignored
-63:48      DX          half-angle increment about x over the slot, signed,
-                       unit 2^-22 rad
+63:48      DX          negated half-angle of the camera's rotation about x
+                       over the slot, signed, unit 2^-22 rad
 47:32      DY          as DX, about y
 31:16      DZ          as DX, about z
 15:0       reserved    ignored
 =========  ==========  ======================================================
+
+The axes are x along a row to the right, y down the image and z forward
+along the optical axis, and form a right-handed set.
 
 Each record advances the integrated orientation by one slot and writes the
 result to track entry ``SLOT``. Records are processed in arrival order, and
@@ -212,11 +215,15 @@ Port                   Dir    Bits   Function
 coordinate register holds a new coordinate, and ``dbg_sample_valid`` in the
 cycle in which its interpolated sample register holds the matching sample.
 Coordinates and samples stay in order, so the n-th sample strobe belongs
-to the n-th coordinate strobe. The distance between the two strobes is
-the sample latency of section 4.1. While ``DEBUG.SEL`` is 3, both strobes
-stay low. Between strobes, ``dbg_coord_slot`` and ``dbg_coord_col`` hold
-the last coordinate shown and ``dbg_sample`` the last sample shown, and
-all three are 0 after a core reset.
+to the n-th coordinate strobe. This holds while ``DEBUG.SEL`` is
+unchanged. SEL selects the lane of both strobes in each cycle, so for six
+cycles after it changes, a sample strobe can belong to a coordinate that
+was not shown, and a coordinate shown before the change can have no
+sample strobe. The distance between the two strobes is the sample latency
+of section 4.1. While ``DEBUG.SEL`` is 3, both strobes stay low. Between
+strobes, ``dbg_coord_slot`` and ``dbg_coord_col`` hold the last coordinate
+shown and ``dbg_sample`` the last sample shown, and all three are 0 after
+a core reset.
 
 2. Registers
 ============
@@ -225,12 +232,13 @@ all three are 0 after a core reset.
 -------
 
 Registers are 32 bits wide. The registers at 0x000 and 0x004 live in the
-``pclk`` domain and answer at any time. All others live in the ``clk``
-domain and are reached through the clock-domain crossing. Configuration
-registers marked *staged* take effect at a frame start after a commit
-(section 3.3). The following table gives the map. Bits that are not listed
-read 0 and ignore writes. An address that the table does not list
-completes with ``apb_pslverr`` = 1.
+``pclk`` domain and answer at any time, and a read of either returns the
+value at the ``pclk`` edge at which ``apb_pready`` rises. All others live
+in the ``clk`` domain and are reached through the clock-domain crossing.
+Configuration registers marked *staged* take effect at a frame start after
+a commit (section 3.3). The following table gives the map. Bits that are
+not listed read 0 and ignore writes. An address that the table does not
+list completes with ``apb_pslverr`` = 1.
 
 =====  ==============  ======  =============================================
 Addr   Name            Access  Fields (reset value)
@@ -281,21 +289,25 @@ entry index at or above ``WT_ENTRIES`` completes with ``apb_pslverr`` = 1.
 
 ``BUSY`` is 1 from a frame start until the last position of a frame has
 left the read and merge pipeline and every word group of the frame has
-been written, while ``ENABLE`` is 0. While ``ENABLE`` is 1, one frame
-follows the next, and ``BUSY`` stays 1. ``FRAME_DONE`` is set when both
-have happened for a frame. The last rows of the last stripe can be needed
-by no output row, so the frame waits for their beats as well. ``RING_CLAMP`` is
-set when any lane's source row is clamped into the shared buffer window,
-and ``COL_CLAMP`` when any lane's source column is clamped into the
-stripe's 256 buffer columns (specification, section 4.4). A W1C bit is cleared by
-writing 1 to it. An event in the same cycle as the clearing write wins,
-so the bit stays set.
+been written. ``FRAME_DONE`` is set when both have happened for a frame.
+The last rows of the last stripe can be needed by no output row, so the
+frame waits for their beats as well. When the next frame starts at once
+(``ENABLE`` = 1, ``HOLD`` = 0), ``BUSY`` stays 1 between the two frames.
+
+``RING_CLAMP`` is set when any lane's source row is clamped into the
+shared buffer window, and ``COL_CLAMP`` when any lane's source column is
+clamped into the stripe's 256 buffer columns (specification, section
+4.4). Each is set one ``clk`` cycle after the lane's source coordinate
+register takes the clamped position. A W1C bit is cleared by writing 1 to
+it. An event in the same cycle as the clearing write wins, so the bit
+stays set.
 
 ``apb_irq`` is high while ``STATUS[3:1] & IRQ_ENABLE[3:1]`` is not zero,
 after a two-stage synchronizer and an output register in the ``pclk``
-domain. It rises within eight ``pclk`` cycles of the event, and falls
-within four ``pclk`` cycles after the clearing write completes. Writes to
-a read-only register complete without error and have no effect.
+domain. It rises within eight ``pclk`` cycles of the event. After a
+clearing write or an ``IRQ_ENABLE`` write completes, ``apb_irq`` takes its
+new level within four ``pclk`` cycles. Writes to a read-only register
+complete without error and have no effect.
 
 3. Transfer rules
 =================
@@ -357,9 +369,17 @@ A weight-table access while ``BUSY`` is 0  Carried out.
 A gyro record for a track entry that       The homography reads the entry
 the running frame reads                    when it is computed, up to two
                                            rows ahead, so it may get the old
-                                           or the new entry. A frame's
-                                           entries must be written before
-                                           its first row is started.
+                                           or the new entry. The
+                                           homographies of rows 0 to 2 are
+                                           computed at the frame start, so
+                                           the reference entry and the
+                                           entries that they read must be
+                                           written before the frame starts,
+                                           and the frame's other entries
+                                           before its first row is started.
+                                           A record is written to its entry
+                                           before ``gyro_ready`` is high
+                                           again.
 Two gyro records back to back              Taken in order; the second waits
                                            while ``gyro_ready`` is low.
 A W1C write and a status event in the      The event wins, and the bit
@@ -423,14 +443,34 @@ cleared. While the ``clk`` domain is in reset, and for the two cycles of
 its synchronizer after ``rst_n`` rises:
 
 * ``sin_ready``, ``gyro_ready``, ``mout_valid``, ``dbg_coord_valid`` and
-  ``dbg_sample_valid`` are low, and no beat, record or pixel is
-  transferred;
-* every ``clk`` register, the weight tables and the staged and active
+  ``dbg_sample_valid`` are low, starting at the fall of ``rst_n`` itself,
+  and no beat, record or pixel is transferred at any ``clk`` edge after
+  the fall. ``mout_first``, ``dbg_coord_slot``, ``dbg_coord_col`` and
+  ``dbg_sample`` are cleared at the first ``clk`` edge after the fall.
+  ``mout_data`` is not cleared, and its value is undefined while
+  ``mout_valid`` is low.
+* Every ``clk`` register, the weight tables and the staged and active
   configuration return to their reset values, and pixels held in the
-  output FIFO are dropped;
-* an APB access to any register other than ID and BRIDGE, including one
-  that is already in flight, completes with ``apb_pslverr`` = 1 and no
-  effect; BRIDGE.CORE_RESET reads 1.
+  output FIFO are dropped. The pose track keeps its entries, and a record
+  taken before ``rst_n`` falls may or may not be written.
+* An APB access to any register other than ID and BRIDGE completes with
+  ``apb_pslverr`` = 1 and no effect, and BRIDGE.CORE_RESET reads 1.
+
+The sources are not reset, so a beat or record that is offered when
+``rst_n`` falls is offered again after the reset. The handshake outputs
+follow the pin through the synchronizer's asynchronous clear and one gate,
+so a fall that comes less than that delay and the port's output delay
+(integration datasheet, section 4) before a ``clk`` edge can count as
+before or after that edge.
+
+A transfer to a register other than ID and BRIDGE that is in flight when
+``rst_n`` falls ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0,
+unless its ``apb_pready`` is already high at the fall or rises at the
+first ``pclk`` edge after it. Such a transfer was acknowledged, and its
+access made, before the reset, so it ends normally and a read returns the
+register's value from before the reset. A transfer can therefore complete
+normally up to two ``pclk`` cycles (10 ns at the nominal ``pclk``) after
+``rst_n`` falls. Every response is one of these two outcomes in full.
 
 After ``rst_n`` rises, ``gyro_ready`` is first high within 4 ``clk``
 cycles.
@@ -452,13 +492,16 @@ first ``pclk`` cycle after ``rst_n`` rises therefore completes with
 -------------------------
 
 ``presetn`` must be held low for at least 6 ``pclk`` cycles and at least
-32 ``clk`` cycles. While the ``pclk`` domain is in reset, and for the two
-cycles of its synchronizer after ``presetn`` rises, ``apb_pready``,
-``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` are 0 and no access
-starts. Both ends of the crossing are cleared, so no half request is left.
-A write that was in flight when ``presetn`` fell has either taken effect
-in full or not at all. The ``clk`` domain keeps running: frames, registers
-and tables are not affected by ``presetn``.
+32 ``clk`` cycles. ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and
+``apb_irq`` are 0 from the fall of ``presetn`` until the two cycles of the
+``pclk`` domain's synchronizer after ``presetn`` rises have passed, and no
+access starts in that time. No transfer completes at a ``pclk`` edge
+after the fall. As in 5.1, a fall that comes less than the gate's delay
+and the output delay before a ``pclk`` edge can count as before or after
+that edge. Both ends of the crossing are cleared, so no half request
+is left. A write that was in flight when ``presetn`` fell has either taken
+effect in full or not at all. The ``clk`` domain keeps running: frames,
+registers and tables are not affected by ``presetn``.
 
 An access to ID or BRIDGE is answered as soon as the ``pclk`` domain has
 left reset. An access to any other register waits, with ``apb_pready``
@@ -486,16 +529,17 @@ one APB transfer that started after the last reset, and each transfer
 that completes normally has had its access. A pulse that reaches a
 domain's reset synchronizers puts that domain in reset as in 5.1 and 5.2,
 and the transfer in flight ends as they state: dropped by ``presetn``,
-completed with ``apb_pslverr`` = 1 by ``rst_n``.
+and completed by ``rst_n`` with ``apb_pslverr`` = 1 unless its
+acknowledge had already returned.
 
 The two ends of the register crossing never leave reset one without the
 other. The ``clk`` end stays in reset until the ``pclk`` end has been
 reset and has left reset again, and the ``pclk`` end takes no access to
 the ``clk`` domain until the ``clk`` end's synchronizers have released, as
-5.1 and 5.2 state. This holds for a pulse that reaches both reset
-synchronizers of its pin. A pulse on the pin at the limit of the
+5.1 and 5.2 state. This holds for a pulse that reaches every reset
+synchronizer of its pin. A pulse on the pin at the limit of the
 synchronizer cells' minimum reset pulse width can reach one of them and
-not the other, and is not covered. The minimum lengths of
+not another, and is not covered. The minimum lengths of
 5.1 and 5.2 remain the lengths that clear every pipeline and handshake of
 the block. A shorter pulse resets the registers of each domain that its
 synchronizers reached, but may leave pipeline stages and data in flight

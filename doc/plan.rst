@@ -54,8 +54,9 @@ crosses in ``cdc_handshake``: the ``pclk`` side holds address, data and
 direction in a register and toggles a request, the ``clk`` side sees the
 toggle through ``sync_2ff``, carries out the access, holds the read data
 and toggles an acknowledge, which returns through ``sync_2ff``. The only
-other crossings are the interrupt level (``clk`` to ``pclk``, ``sync_2ff``)
-and the resets (``reset_sync``). Each crossing path is bounded in the SDC
+other crossings are the interrupt level (``clk`` to ``pclk``, ``sync_2ff``),
+the reset hold of the crossing (``sync_2ff`` into ``pclk``, ``reset_sync``
+into ``clk``) and the resets (``reset_sync``). Each crossing path is bounded in the SDC
 by ``set_max_delay`` of one destination period with
 ``-ignore_clock_latency``, and its hold check is removed by
 ``set_false_path -hold``.
@@ -91,13 +92,23 @@ delay and skew over every register and SRAM clock pin at each corner.
 ``rst_n`` and ``presetn`` are asserted asynchronously at their pins and
 released through a two-stage ``reset_sync`` in each domain that uses them.
 ASAP7 scan flip-flops have no reset pin, so the synchronized resets are
-applied synchronously. Four synchronizers are used:
+applied synchronously. Five synchronizers are used:
 
 * ``rst_n`` into ``clk``: the core reset of every ``clk`` register;
 * ``presetn`` into ``pclk``: the APB reset of every ``pclk`` register;
 * ``rst_n`` into ``pclk``: also clears the ``pclk`` end of the crossing, and
   drives BRIDGE.CORE_RESET;
-* ``presetn`` into ``clk``: also clears the ``clk`` end of the crossing.
+* ``presetn`` into ``clk``: also clears the ``clk`` end of the crossing;
+* the ``pclk`` end's reset into ``clk`` (``u_reset_cross_c``): holds the
+  ``clk`` end in reset until the ``pclk`` end has been reset.
+
+Two ``sync_2ff`` carry ``core_rst`` and the ``clk`` end's APB reset into
+``pclk``, and the ``pclk`` end starts no crossing access until both have
+released. The ``pclk`` sequencer takes the core reset through one
+settling flip-flop (``core_in_reset``), so every response of a transfer
+is decided from one value. At the ``clk`` end each access and table
+request is one flip-flop, so a write in flight when ``presetn`` falls
+takes effect in full or not at all.
 
 Both ends of the crossing are therefore cleared when either reset is
 asserted, and no half request is left behind. A ``clock_gate`` enable is
@@ -108,6 +119,12 @@ clearing edge a third, and the longest cleared pipeline needs one ``clk``
 edge once the synchronized reset is asserted, so both minimums keep a
 margin of two. What each reset does alone is given in the interface
 datasheet, section 5.
+
+A register takes the synchronized reset at the next edge of its clock, so
+the handshake outputs are gated as the reset is asserted: ``sin_ready``,
+``gyro_ready``, ``mout_valid`` and the debug strobes by ``core_rst``, and
+``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` by
+``apb_reset``.
 
 2.3 Modes and test
 ------------------

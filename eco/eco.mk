@@ -1,12 +1,12 @@
 # ==========================================================================
-# eco.mk     Functional ECO of release 1.1, included by Makefile
+# eco.mk     Functional ECO of release 1.1
 # ==========================================================================
 
 # Release 1.0's sources stay as they are. The ECO's RTL and bench are a
 # copy with the patches of eco/patches applied in name order.
 ECO_SRC     := build/release11/src
 ECO_DESIGN  := build/release11/design.json
-ECO_CONFIG  := signoff/hdr_engine_eco.toml
+ECO_CONFIG  := eco/hdr_engine_eco.toml
 ECO_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 ECO_SDC     := eco/constraints/hdr_engine_reset_hold.sdc
 

@@ -10,6 +10,9 @@ KIT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 # The release withdrew this shape, and no view may name it
 WITHDRAWN := fakeram7_256x256
 
+# The specification's SLVT limit, percent of standard cells
+SLVT_MAX := 28
+
 # Six threads at most on the shared machine
 FLOW_THREADS ?= 6
 
@@ -112,6 +115,7 @@ flow-checks:
 report-placed:
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow REPORT_ODB=$(PLACED_ODB) \
 		REPORT_SDC=flow/constraints/hdr_engine_func.sdc REPORT_MACROS=$(FLOW_WORK)/macros.mk \
+		REPORT_SLVT_MAX=$(SLVT_MAX) \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/report_placed.tcl \
 		| tee $(FLOW_WORK)/placed_timing.rpt
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow REPORT_ODB=$(PLACED_ODB) REPORT_DIR=$(FLOW_WORK) \
@@ -135,7 +139,7 @@ final-checks:
 	$(KIT_PYTHON) flow/scripts/check_floorplan.py --odb $(FINAL_ODB) --config flow/config.mk \
 		--outline $(FLOW_WORK)/outline.json
 	set -o pipefail; PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(CURDIR)/flow REPORT_ODB=$(FINAL_ODB) \
-		REPORT_SDC="$(FINAL_SDC)" REPORT_MACROS=$(FLOW_WORK)/macros.mk \
+		REPORT_SDC="$(FINAL_SDC)" REPORT_MACROS=$(FLOW_WORK)/macros.mk REPORT_SLVT_MAX=$(SLVT_MAX) \
 		$(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scripts/report_placed.tcl \
 		| tee $(FLOW_WORK)/final_cells.rpt
 	set -o pipefail; for corner in slow fast; do \

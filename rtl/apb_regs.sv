@@ -115,6 +115,9 @@ module apb_regs #(
   // ------------------------------------------------------------------------
 
   logic        core_in_reset;
+  logic        core_hold;
+  logic        core_held;
+  logic        apb_hold;
   logic        cross_wait;
   logic        settle;
   logic        idle;
@@ -129,6 +132,9 @@ module apb_regs #(
   logic [31:0] cross_rdata;
   logic        cross_slverr;
   logic [31:0] local_rdata;
+  logic        pready_q;
+  logic        pslverr_q;
+  logic [31:0] prdata_q;
 
   // A second stage behind the reset synchronizer. The core reset is asserted
   // asynchronously, and every decision of the sequencer that depends on it
@@ -137,32 +143,56 @@ module apb_regs #(
     core_in_reset <= core_reset_p;
   end
 
+  // Neither end of the crossing leaves reset before the other end has been
+  // reset. After a reset pulse shorter than its minimum, the end released
+  // first would otherwise take the other end's last toggle as a new request
+  // or acknowledge. The clk end's resets therefore reach the pclk side
+  // through these synchronizers: core_hold extends the core reset, and
+  // apb_hold stalls crossing accesses until the clk end has left the APB
+  // reset.
+  sync_2ff u_core_hold_sync (
+    .clk   (pclk),
+    .reset (1'b0),
+    .d     (core_rst),
+    .q     (core_hold)
+  );
+
+  sync_2ff u_apb_hold_sync (
+    .clk   (pclk),
+    .reset (1'b0),
+    .d     (apb_reset_c),
+    .q     (apb_hold)
+  );
+
+  assign core_held = core_in_reset | core_hold;
+
   // After pready the next two samples of psel still belong to the access
   // that just ended, so the slave waits two cycles before it is idle.
-  assign idle         = ~cross_wait & ~apb_pready & ~settle;
-  assign start        = idle & psel_q;
+  assign idle         = ~cross_wait & ~pready_q & ~settle;
+  assign start        = idle & psel_q & (local_access | ~apb_hold);
   assign local_access = (paddr_q[11:3] == 9'd0);
-  assign cross_start  = start & ~local_access & ~core_in_reset;
-  assign finish_local = start & (local_access | core_in_reset);
+  assign cross_start  = start & ~local_access & ~core_held;
+  assign finish_local = start & (local_access | core_held);
   assign finish_cross = cross_wait & ~cross_waiting;
 
-  // The core reset clears the crossing, which ends an access in flight. The
-  // raw synchronizer output marks the error, so that the access also fails
-  // when its acknowledge was already on the way back.
-  assign cross_error  = cross_slverr | core_reset_p;
+  // The core reset clears the crossing, which ends an access in flight with
+  // an error. Every flip-flop of the response takes the error from the
+  // settled core_held, so an acknowledge that arrives in the pclk cycle in
+  // which rst_n falls still ends its access normally.
+  assign cross_error  = cross_slverr | core_held;
 
-  assign local_rdata  = paddr_q[2] ? {31'd0, core_in_reset} : ID_VALUE;
+  assign local_rdata  = paddr_q[2] ? {31'd0, core_held} : ID_VALUE;
 
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
-      cross_wait  <= 1'b0;
-      apb_pready  <= 1'b0;
-      settle      <= 1'b0;
-      apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
+      cross_wait <= 1'b0;
+      pready_q   <= 1'b0;
+      settle     <= 1'b0;
+      pslverr_q  <= 1'b0;
+      prdata_q   <= '0;
     end else begin
-      apb_pready <= finish_local | finish_cross;
-      settle     <= apb_pready;
+      pready_q <= finish_local | finish_cross;
+      settle   <= pready_q;
 
       if (cross_start) begin
         cross_wait <= 1'b1;
@@ -171,18 +201,18 @@ module apb_regs #(
       end
 
       if (finish_local) begin
-        apb_pslverr <= ~local_access;
+        pslverr_q <= ~local_access;
         if (local_access & ~pwrite_q) begin
-          apb_prdata <= local_rdata;
+          prdata_q <= local_rdata;
         end else begin
-          apb_prdata <= '0;
+          prdata_q <= '0;
         end
       end else if (finish_cross) begin
-        apb_pslverr <= cross_error;
+        pslverr_q <= cross_error;
         if (cross_error) begin
-          apb_prdata <= '0;
+          prdata_q <= '0;
         end else begin
-          apb_prdata <= cross_rdata;
+          prdata_q <= cross_rdata;
         end
       end
     end
@@ -193,6 +223,7 @@ module apb_regs #(
   // ------------------------------------------------------------------------
 
   logic        core_side_reset;
+  logic        cross_hold_c;
   logic        access;
   logic [9:0]  access_addr;
   logic [31:0] access_wdata;
@@ -201,9 +232,18 @@ module apb_regs #(
   logic [31:0] done_rdata;
   logic        done_slverr;
 
-  // Either reset clears both ends, so no half request survives
-  assign cross_reset     = apb_reset | core_in_reset;
-  assign core_side_reset = core_rst | apb_reset_c;
+  // Either reset clears both ends, so no half request survives. The clk end
+  // stays in reset until the pclk end has cleared its request toggle, and
+  // core_reset_p asserts that hold before core_in_reset has seen a pclk edge.
+  assign cross_reset = apb_reset | core_held;
+
+  reset_sync u_reset_cross_c (
+    .clk   (clk),
+    .rst_n (~(cross_reset | core_reset_p)),
+    .reset (cross_hold_c)
+  );
+
+  assign core_side_reset = core_rst | apb_reset_c | cross_hold_c;
 
   cdc_handshake #(
     .ADDR_WIDTH (10),
@@ -408,6 +448,7 @@ module apb_regs #(
   logic [15:0] frame_count;
   logic        irq_level;
   logic        irq_synced;
+  logic        irq_q;
 
   assign status_clear = (write_access & (access_addr == ADDR_STATUS)) ? access_wdata[3:1] : 3'd0;
 
@@ -435,11 +476,22 @@ module apb_regs #(
 
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
-      apb_irq <= 1'b0;
+      irq_q <= 1'b0;
     end else begin
-      apb_irq <= irq_synced;
+      irq_q <= irq_synced;
     end
   end
+
+  // ------------------------------------------------------------------------
+  // Response outputs
+  // ------------------------------------------------------------------------
+
+  // The response registers take the reset at the next pclk edge, so the
+  // outputs are gated from the moment presetn falls.
+  assign apb_pready  = pready_q & ~apb_reset;
+  assign apb_pslverr = pslverr_q & ~apb_reset;
+  assign apb_prdata  = prdata_q & {32{~apb_reset}};
+  assign apb_irq     = irq_q & ~apb_reset;
 
   // ------------------------------------------------------------------------
   // Register read

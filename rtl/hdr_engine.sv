@@ -60,6 +60,12 @@ module hdr_engine #(
   logic core_reset_p;
   logic apb_reset_c;
 
+  logic sin_ready_q;
+  logic gyro_ready_q;
+  logic mout_valid_q;
+  logic dbg_coord_valid_q;
+  logic dbg_sample_valid_q;
+
   reset_sync u_reset_core (
     .clk   (clk),
     .rst_n (rst_n),
@@ -174,7 +180,7 @@ module hdr_engine #(
     .core_rst         (core_rst),
     .scan_en          (scan_en),
     .gyro_valid       (gyro_valid),
-    .gyro_ready       (gyro_ready),
+    .gyro_ready       (gyro_ready_q),
     .gyro_data        (gyro_data),
     .frame_start      (frame_start),
     .frame_parity     (frame_parity),
@@ -242,7 +248,7 @@ module hdr_engine #(
     .core_rst    (core_rst),
     .scan_en     (scan_en),
     .sin_valid   (sin_valid),
-    .sin_ready   (sin_ready),
+    .sin_ready   (sin_ready_q),
     .sin_first   (sin_first),
     .sin_data    (sin_data),
     .frame_start (frame_start),
@@ -547,7 +553,7 @@ module hdr_engine #(
     .cfg_gain    (cfg_gain),
     .smp_valid   (smp_valid[0]),
     .smp         (smp),
-    .mout_valid  (mout_valid),
+    .mout_valid  (mout_valid_q),
     .mout_ready  (mout_ready),
     .mout_first  (mout_first),
     .mout_data   (mout_data),
@@ -601,14 +607,14 @@ module hdr_engine #(
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      dbg_coord_valid  <= 1'b0;
-      dbg_coord_slot   <= '0;
-      dbg_coord_col    <= '0;
-      dbg_sample_valid <= 1'b0;
-      dbg_sample       <= '0;
+      dbg_coord_valid_q  <= 1'b0;
+      dbg_coord_slot     <= '0;
+      dbg_coord_col      <= '0;
+      dbg_sample_valid_q <= 1'b0;
+      dbg_sample         <= '0;
     end else begin
-      dbg_coord_valid  <= adv & dbg_selected;
-      dbg_sample_valid <= dbg_lane_valid & dbg_selected;
+      dbg_coord_valid_q  <= adv & dbg_selected;
+      dbg_sample_valid_q <= dbg_lane_valid & dbg_selected;
       if (adv & dbg_selected) begin
         dbg_coord_slot <= dbg_lane_slot;
         dbg_coord_col  <= dbg_lane_col;
@@ -618,6 +624,18 @@ module hdr_engine #(
       end
     end
   end
+
+  // ========================================================================
+  // Port handshakes
+  // ========================================================================
+
+  // The registers behind the ports take the reset at the next clk edge, so
+  // the handshake outputs are gated by core_rst from its assertion.
+  assign sin_ready        = sin_ready_q & ~core_rst;
+  assign gyro_ready       = gyro_ready_q & ~core_rst;
+  assign mout_valid       = mout_valid_q & ~core_rst;
+  assign dbg_coord_valid  = dbg_coord_valid_q & ~core_rst;
+  assign dbg_sample_valid = dbg_sample_valid_q & ~core_rst;
 
   // ========================================================================
   // Scan

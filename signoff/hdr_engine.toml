@@ -108,6 +108,18 @@ to     = ["u_reset_apb.stage1_n", "u_reset_apb.stage2_n", "u_reset_apb_c.stage1_
 reason = "APB reset, asserted asynchronously and released through reset_sync in pclk and in clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_core.stage2_n", "u_reset_apb_c.stage2_n"]
+reason = "core_rst and apb_reset_c, each through sync_2ff into pclk (u_core_hold_sync, u_apb_hold_sync), so that the pclk end of the register crossing leaves reset only after the clk end"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_reset_apb.stage2_n", "u_reset_core_p.stage2_n", "u_apb_regs.core_in_reset", "u_apb_regs.u_core_hold_sync.q"]
+to     = ["u_apb_regs.u_reset_cross_c.stage1_n", "u_apb_regs.u_reset_cross_c.stage2_n"]
+reason = "reset of the register crossing's pclk end, asserted asynchronously into the clk end and released through reset_sync u_reset_cross_c"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.u_cdc.req_addr", "u_apb_regs.u_cdc.req_wdata", "u_apb_regs.u_cdc.req_write"]
 reason = "held on pclk from the request toggle until the acknowledge, and sampled on clk only once the toggle has passed u_req_sync"

@@ -2,8 +2,9 @@
 # report_placed.tcl     Timing, Vt mix and worst paths by unit
 # ==========================================================================
 
-# Inputs from the environment: REPORT_ODB, REPORT_SDC and REPORT_MACROS
-# (the flow's macro list). Parasitics are estimated from placement.
+# Inputs from the environment: REPORT_ODB, REPORT_SDC, REPORT_MACROS (the
+# flow's macro list) and REPORT_SLVT_MAX (percent). Parasitics are
+# estimated from placement.
 
 # ==========================================================================
 # Corners
@@ -65,7 +66,19 @@ foreach inst [$block getInsts] {
 puts [format "cells      %d placed standard cells, %d taps and end caps, %d fill, %d macros" \
   [dict get $counts total] [dict get $counts taps] [dict get $counts fill] [dict get $counts macros]]
 puts [format "flops      %d" [dict get $counts flops]]
-puts [format "slvt       %.1f%% of standard cells" [expr {100.0 * [dict get $counts slvt] / [dict get $counts total]}]]
+
+# The specification's SLVT limit, for leakage at junction temperature
+if {![info exists ::env(REPORT_SLVT_MAX)] || ![string is double -strict $::env(REPORT_SLVT_MAX)]} {
+  puts "FAIL slvt: no limit in REPORT_SLVT_MAX"
+  exit 1
+}
+set slvt_share [expr {100.0 * [dict get $counts slvt] / [dict get $counts total]}]
+puts [format "slvt       %.1f%% of standard cells, limit %s%%" $slvt_share $::env(REPORT_SLVT_MAX)]
+if {$slvt_share > $::env(REPORT_SLVT_MAX)} {
+  puts [format "FAIL slvt: %d of %d standard cells, %.1f%% above %s%%" \
+    [dict get $counts slvt] [dict get $counts total] $slvt_share $::env(REPORT_SLVT_MAX)]
+  exit 1
+}
 
 # ==========================================================================
 # Slack by corner

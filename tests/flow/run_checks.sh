@@ -107,6 +107,21 @@ done
 expect pass placement_real "" placement $placed
 
 # ==========================================================================
+# SLVT share
+# ==========================================================================
+
+placed_report() {
+  FLOW_DIR=$PWD/flow REPORT_ODB=$1 REPORT_SDC=flow/constraints/hdr_engine_func.sdc \
+    REPORT_MACROS=$work/macros.mk REPORT_SLVT_MAX=${2-28} \
+    openroad -no_init -no_splash -exit flow/scripts/report_placed.tcl
+}
+
+odb=$(edited $cases/placement/slvt_cells.tcl) && expect fail slvt_cells "FAIL slvt" placed_report "$odb" \
+  || { echo "WRONG slvt_cells: the edit failed"; errors=$((errors + 1)); }
+expect fail slvt_no_limit "FAIL slvt" placed_report $placed ""
+expect pass slvt_real     ""          placed_report $placed
+
+# ==========================================================================
 # Liberty models against the netlist
 # ==========================================================================
 

@@ -3,9 +3,11 @@
 # run.sh     Equivalence proof of the req_new mutant of cdc_handshake
 # ==========================================================================
 
-# From anywhere. The named mutant must be proven equivalent, and must fail
-# once the minimum reset length is dropped. The same mutation on the
-# acknowledge side must give a counterexample.
+# From anywhere. The named mutant must be proven equivalent, also with
+# reset pulses of any length, because the clk end is held in reset until
+# the pclk end has been reset. Without that hold it must fail once the
+# minimum reset length is dropped. The same mutation on the acknowledge
+# side must give a counterexample.
 
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
@@ -15,18 +17,25 @@ rm -rf $work
 mkdir -p $work
 errors=0
 
-rtl="rtl/sync_2ff.sv rtl/cdc_handshake.sv rtl/clock_gate.sv rtl/apb_regs.sv"
-read="read_slang --top apb_regs_view -G WT_ENTRIES=32 -Irtl $rtl tests/models/ICGx1_ASAP7_75t_R.v $here/apb_regs_view.sv
+# Design read from a source folder: $1
+design_read() {
+  local rtl
+  rtl=$(printf "$1/%s.sv " sync_2ff reset_sync cdc_handshake clock_gate apb_regs)
+  echo "read_slang --top apb_regs_view -G WT_ENTRIES=32 -I$1 $rtl tests/models/ICGx1_ASAP7_75t_R.v $here/apb_regs_view.sv
 hierarchy -top apb_regs_view
 proc
 flatten
 opt_clean
 memory
 setundef -zero -init"
+}
 
-# Build the miter for a capture mux: $1 case, $2 register, $3 condition
+# Build the miter for a capture mux: $1 case, $2 register, $3 condition,
+# $4 source folder (rtl by default)
 build() {
   local dir=$work/$1
+  local read
+  read=$(design_read "${4:-rtl}")
   mkdir -p $dir
 
   # The mux that feeds the register, found by structure
@@ -46,7 +55,7 @@ build() {
     mutate -mode const1 -module gate -cell $mux -port S -portbit 0
     miter -equiv -flatten -make_assert gold gate miter
     design -stash units
-    read_slang --top reset_sync rtl/reset_sync.sv
+    read_slang --top reset_sync ${4:-rtl}/reset_sync.sv
     proc
     setundef -zero -init
     design -copy-from units -as miter miter
@@ -74,7 +83,19 @@ prove() {
 
 build req_new_wdata access_wdata u_cdc.req_new
 prove req_new_wdata spec        PASS
-prove req_new_wdata short_reset FAIL
+prove req_new_wdata short_reset PASS
+
+# Copy without the hold of the clk end
+unheld=$work/unheld_src
+mkdir -p $unheld
+cp rtl/{sync_2ff,reset_sync,cdc_handshake,clock_gate}.sv $unheld/
+sed 's/assign core_side_reset = core_rst | apb_reset_c | cross_hold_c;/assign core_side_reset = core_rst | apb_reset_c;/' \
+  rtl/apb_regs.sv > $unheld/apb_regs.sv
+if ! grep -q 'assign core_side_reset = core_rst | apb_reset_c;' $unheld/apb_regs.sv; then
+  rm -f $unheld/apb_regs.sv
+fi
+build req_new_unheld access_wdata u_cdc.req_new $unheld
+prove req_new_unheld short_reset FAIL
 
 build done_rdata ack_rdata access_done
 prove done_rdata    spec        FAIL

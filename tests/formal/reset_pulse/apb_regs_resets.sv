@@ -17,6 +17,7 @@ module apb_regs_resets #(
   input  logic        apb_pwrite,
   input  logic [11:0] apb_paddr,
   input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
   output logic        apb_pready,
   output logic        apb_pslverr,
 
@@ -37,7 +38,11 @@ module apb_regs_resets #(
   output logic        access,
   output logic [9:0]  access_addr,
   output logic [31:0] access_wdata,
-  output logic        access_write
+  output logic        access_write,
+  output logic        clk_reset,
+  output logic        done,
+  output logic [31:0] done_rdata,
+  output logic        done_slverr
 );
 
   // --------------------------------------------------------------------------
@@ -80,7 +85,6 @@ module apb_regs_resets #(
   // Register block
   // --------------------------------------------------------------------------
 
-  logic [31:0]  apb_prdata;
   logic         apb_irq;
   logic [1:0]   ctrl;
   logic [211:0] cfg;
@@ -134,7 +138,7 @@ module apb_regs_resets #(
   );
 
   // --------------------------------------------------------------------------
-  // Handshake ports, named alike in both releases
+  // Handshake taps
   // --------------------------------------------------------------------------
 
   assign cross_start  = u_apb_regs.u_cdc.start;
@@ -146,5 +150,9 @@ module apb_regs_resets #(
   assign access_addr  = u_apb_regs.u_cdc.access_addr;
   assign access_wdata = u_apb_regs.u_cdc.access_wdata;
   assign access_write = u_apb_regs.u_cdc.access_write;
+  assign clk_reset    = u_apb_regs.u_cdc.clk_reset;
+  assign done         = u_apb_regs.u_cdc.done;
+  assign done_rdata   = u_apb_regs.u_cdc.done_rdata;
+  assign done_slverr  = u_apb_regs.u_cdc.done_slverr;
 
 endmodule

@@ -3,35 +3,19 @@
 # run.sh     Register crossing proof under reset pulses of any length
 # ==========================================================================
 
-# From anywhere. The patched apb_regs of release 1.1 must prove every
-# property and reach every cover statement. Release 1.0's apb_regs must fail
-# access, acknowledge and in_flight, and a repeated access must be found in
-# it. A copy of the patch whose sequencer is held by apb_hold must fail
-# local. access with one reset pin per synchronizer is a known miss of
-# release 1.1, and its counterexample is expected.
+# From anywhere. apb_regs must prove every property and reach every cover
+# statement. A copy whose sequencer is held by apb_hold must fail local,
+# and a copy whose crossing error takes core_reset_p must fail in_flight.
+# access with one reset pin per synchronizer is a known miss, and its
+# counterexample is expected.
 
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
-here=eco/formal/reset_pulse
+here=tests/formal/reset_pulse
 work=build/formal/reset_pulse
 rm -rf $work
 mkdir -p $work
 errors=0
-
-# Patched copy, made by make eco-src
-patched=build/release11/src/rtl
-stale=0
-if [[ ! -f $patched/apb_regs.sv ]]; then
-  stale=1
-fi
-for source in rtl/apb_regs.sv eco/patches/*.patch; do
-  [[ $patched/apb_regs.sv -nt $source ]] || stale=1
-done
-if [[ $stale -ne 0 ]]; then
-  echo "WRONG release 1.1: $patched is missing or older than the patches, run make eco-src"
-  echo "FORMAL FAIL reset_pulse"
-  exit 1
-fi
 
 # Design with its reset synchronizers: $1 case, $2 source folder
 build() {
@@ -86,56 +70,65 @@ report() {
 }
 
 # ==========================================================================
-# Release 1.1, patched copy
+# Design
 # ==========================================================================
 
-build release11 $patched
-check release11 access      PASS
-check release11 acknowledge PASS
-check release11 in_flight   PASS
-check release11 local       PASS
-check release11 cover       PASS
-check release11 local_cover PASS
-report "release 1.1 ($patched)" release11
+build design rtl
+check design access      PASS
+check design acknowledge PASS
+check design in_flight   PASS
+check design local       PASS
+check design cover       PASS
+check design local_cover PASS
+report "apb_regs (rtl)" design
 
 # ==========================================================================
-# Release 1.0
+# Sequencer held by apb_hold
 # ==========================================================================
 
-build release10 rtl
-check release10 access      FAIL
-check release10 repeat      FAIL
-check release10 acknowledge FAIL
-check release10 in_flight   FAIL
-check release10 local       PASS
-report "release 1.0 (rtl)" release10
-
-# ==========================================================================
-# Release 1.1, sequencer held by apb_hold
-# ==========================================================================
-
-# The rejected form of the patch. With clk stopped apb_hold never falls, so
+# A rejected form of the reset hold. With clk stopped apb_hold never falls, so
 # ID and BRIDGE get no apb_pready.
 held=$work/held_src
 mkdir -p $held
-cp $patched/{sync_2ff,reset_sync,cdc_handshake,clock_gate}.sv $held/
-sed '0,/if (apb_reset) begin/s//if (apb_reset | apb_hold) begin/' $patched/apb_regs.sv > $held/apb_regs.sv
+cp rtl/{sync_2ff,reset_sync,cdc_handshake,clock_gate}.sv $held/
+sed '0,/if (apb_reset) begin/s//if (apb_reset | apb_hold) begin/' rtl/apb_regs.sv > $held/apb_regs.sv
 if grep -A1 'if (apb_reset | apb_hold) begin' $held/apb_regs.sv | grep -q 'cross_wait'; then
   build held $held
 fi
 check held local FAIL
-report "release 1.1 with sequencer reset apb_reset | apb_hold ($held)" held
+report "apb_regs with sequencer reset apb_reset | apb_hold ($held)" held
 
 # ==========================================================================
-# Release 1.1, one reset pin per synchronizer
+# Crossing error from the raw core reset
+# ==========================================================================
+
+# The previous form of cross_error, which also took core_reset_p. That
+# output is asserted asynchronously, so in silicon apb_pslverr and the
+# apb_prdata flip-flops could each take a different value of it. The model
+# gives it to every flip-flop at once, and the form fails because a transfer
+# whose apb_pready rises at the first pclk edge after the fall of rst_n
+# ends with an error.
+raw=$work/raw_reset_src
+mkdir -p $raw
+cp rtl/{sync_2ff,reset_sync,cdc_handshake,clock_gate}.sv $raw/
+sed 's/assign cross_error  = cross_slverr | core_held;/assign cross_error  = cross_slverr | core_reset_p | core_held;/' \
+  rtl/apb_regs.sv > $raw/apb_regs.sv
+if grep -q 'assign cross_error  = cross_slverr | core_reset_p | core_held;' $raw/apb_regs.sv; then
+  build raw_reset $raw
+fi
+check raw_reset in_flight FAIL
+report "apb_regs with cross_error from core_reset_p ($raw)" raw_reset
+
+# ==========================================================================
+# One reset pin per synchronizer
 # ==========================================================================
 
 # A pulse that reaches one synchronizer of a pin only is outside the
-# datasheet, and release 1.1 can then give an access after the reset. The
+# datasheet, and the design can then give an access after the reset. The
 # counterexample is the expected outcome. A proof, an error or a time-out
 # fails the run, so that a fix is noticed.
-check release11 split_access FAIL
-report "release 1.1 ($patched), one reset pin per synchronizer" release11 "known open:"
+check design split_access FAIL
+report "apb_regs (rtl), one reset pin per synchronizer" design "known open:"
 
 if [[ $errors -eq 0 ]]; then
   echo "FORMAL PASS reset_pulse"

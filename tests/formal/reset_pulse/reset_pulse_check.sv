@@ -28,6 +28,7 @@ module reset_pulse_check (
   // Register block and its reset synchronizers
   // --------------------------------------------------------------------------
 
+  wire [31:0] apb_prdata;
   wire        apb_pready;
   wire        apb_pslverr;
   wire        cross_start;
@@ -39,6 +40,10 @@ module reset_pulse_check (
   wire [9:0]  access_addr;
   wire [31:0] access_wdata;
   wire        access_write;
+  wire        clk_reset;
+  wire        done;
+  wire [31:0] done_rdata;
+  wire        done_slverr;
 
   // With SPLIT the pclk synchronizer of rst_n and the clk synchronizer of
   // presetn get pins of their own, so that a pulse can reach one
@@ -63,6 +68,7 @@ module reset_pulse_check (
     .apb_pwrite    (apb_pwrite),
     .apb_paddr     (apb_paddr),
     .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
     .apb_pready    (apb_pready),
     .apb_pslverr   (apb_pslverr),
     .frame_start   (frame_start),
@@ -80,7 +86,11 @@ module reset_pulse_check (
     .access        (access),
     .access_addr   (access_addr),
     .access_wdata  (access_wdata),
-    .access_write  (access_write)
+    .access_write  (access_write),
+    .clk_reset     (clk_reset),
+    .done          (done),
+    .done_rdata    (done_rdata),
+    .done_slverr   (done_slverr)
   );
 
   // --------------------------------------------------------------------------
@@ -93,24 +103,38 @@ module reset_pulse_check (
   // the power-up reset having met its minimum length.
   initial assume (!clk && !pclk && !rst_n && !presetn && !rst_n_p && !presetn_c);
 
-  reg        clk_last     = 1'b0;
-  reg        pclk_last    = 1'b0;
-  reg        pready_last  = 1'b0;
-  reg        pslverr_last = 1'b0;
-  reg        start_last   = 1'b0;
-  reg [9:0]  addr_last    = 10'd0;
-  reg [31:0] wdata_last   = 32'd0;
-  reg        write_last   = 1'b0;
+  reg        clk_last         = 1'b0;
+  reg        pclk_last        = 1'b0;
+  reg        rst_n_last       = 1'b0;
+  reg        presetn_last     = 1'b0;
+  reg        pready_last      = 1'b0;
+  reg        pslverr_last     = 1'b0;
+  reg [31:0] prdata_last      = 32'd0;
+  reg        start_last       = 1'b0;
+  reg [9:0]  addr_last        = 10'd0;
+  reg [31:0] wdata_last       = 32'd0;
+  reg        write_last       = 1'b0;
+  reg        done_last        = 1'b0;
+  reg        clk_reset_last   = 1'b0;
+  reg [31:0] done_rdata_last  = 32'd0;
+  reg        done_slverr_last = 1'b0;
 
   always @($global_clock) begin
-    clk_last     <= clk;
-    pclk_last    <= pclk;
-    pready_last  <= apb_pready;
-    pslverr_last <= apb_pslverr;
-    start_last   <= cross_start && !cross_reset;
-    addr_last    <= start_addr;
-    wdata_last   <= start_wdata;
-    write_last   <= start_write;
+    clk_last         <= clk;
+    pclk_last        <= pclk;
+    rst_n_last       <= rst_n;
+    presetn_last     <= presetn;
+    pready_last      <= apb_pready;
+    pslverr_last     <= apb_pslverr;
+    prdata_last      <= apb_prdata;
+    start_last       <= cross_start && !cross_reset;
+    addr_last        <= start_addr;
+    wdata_last       <= start_wdata;
+    write_last       <= start_write;
+    done_last        <= done;
+    clk_reset_last   <= clk_reset;
+    done_rdata_last  <= done_rdata;
+    done_slverr_last <= done_slverr;
   end
 
   // --------------------------------------------------------------------------
@@ -119,14 +143,16 @@ module reset_pulse_check (
 
   // A start is the pclk edge that moves the request toggle of the crossing,
   // and an access is the clk edge that loads the crossing's access output
-  // with 1. A completion is a pclk edge at which apb_pready is high.
-  wire clk_rise   = clk && !clk_last;
-  wire pclk_rise  = pclk && !pclk_last;
-  wire in_reset   = !rst_n || !presetn || !rst_n_pclk || !presetn_clk;
-  wire request    = pclk_rise && start_last;
-  wire served     = clk_rise && access;
-  wire completion = pclk_rise && pready_last;
-  wire good_end   = completion && !pslverr_last;
+  // with 1. An acknowledge is the clk edge that moves the acknowledge
+  // toggle. A completion is a pclk edge at which apb_pready is high.
+  wire clk_rise    = clk && !clk_last;
+  wire pclk_rise   = pclk && !pclk_last;
+  wire in_reset    = !rst_n || !presetn || !rst_n_pclk || !presetn_clk;
+  wire request     = pclk_rise && start_last;
+  wire served      = clk_rise && access;
+  wire acknowledge = clk_rise && done_last && !clk_reset_last;
+  wire completion  = pclk_rise && pready_last;
+  wire good_end    = completion && !pslverr_last;
 
   // --------------------------------------------------------------------------
   // Transfer monitor
@@ -134,22 +160,35 @@ module reset_pulse_check (
 
   // waiting is the number of starts less the number of accesses since the
   // last reset, where reset is any reset pin low. The properties keep it at
-  // 0 or 1, so a boolean with the waiting start's payload is enough. owed
-  // ignores reset: the latest start, however old, has not had its access.
+  // 0 or 1, so a boolean with the waiting start's payload is enough.
   // open is a transfer to the clk domain that has not completed. presetn
-  // ends it, rst_n does not, and had_access is set by its access.
+  // ends it, rst_n does not. had_access is set by its access, and acked
+  // by the acknowledge that follows, which also keeps the returned data.
   //
   // saw_core_reset marks an open transfer that rst_n found before
-  // apb_pready was set, or that started in a step with rst_n low. A start or a completion
-  // in the step in which rst_n falls is taken to come before the fall.
+  // apb_pready was set. A start in a step with rst_n low, or with rst_n low
+  // since the pclk edge before, counts as found too, since the sequencer
+  // took its decision before the reset reached it. fall_window is set from
+  // the fall that found the transfer until the first pclk edge after it,
+  // and exempt is set when apb_pready rises at that edge.
+  //
+  // A pclk edge in the step in which rst_n falls is taken to come before
+  // the fall, because every pclk flip-flop clocked in that step takes its D
+  // input from the step before. The opposite order is the same edge one
+  // step later, which the solver tries as well.
   reg        waiting        = 1'b0;
   reg [9:0]  waiting_addr   = 10'd0;
   reg [31:0] waiting_wdata  = 32'd0;
   reg        waiting_write  = 1'b0;
-  reg        owed           = 1'b0;
   reg        open           = 1'b0;
   reg        had_access     = 1'b0;
+  reg        acked          = 1'b0;
+  reg [31:0] acked_rdata    = 32'd0;
+  reg        acked_slverr   = 1'b0;
+  reg        low_since_edge = 1'b0;
   reg        saw_core_reset = 1'b0;
+  reg        fall_window    = 1'b0;
+  reg        exempt         = 1'b0;
 
   always @($global_clock) begin
     if (in_reset)
@@ -165,11 +204,6 @@ module reset_pulse_check (
       waiting_write <= write_last;
     end
 
-    if (request)
-      owed <= 1'b1;
-    else if (served)
-      owed <= 1'b0;
-
     if (!presetn)
       open <= 1'b0;
     else if (request)
@@ -182,10 +216,30 @@ module reset_pulse_check (
     else if (served && waiting && !in_reset)
       had_access <= 1'b1;
 
-    if (request)
-      saw_core_reset <= !rst_n;
-    else if (!rst_n && open && !completion && !apb_pready)
+    if (request) begin
+      acked <= 1'b0;
+    end else if (acknowledge && open && had_access && !acked) begin
+      acked        <= 1'b1;
+      acked_rdata  <= done_rdata_last;
+      acked_slverr <= done_slverr_last;
+    end
+
+    if (pclk_rise)
+      low_since_edge <= !rst_n;
+    else if (!rst_n)
+      low_since_edge <= 1'b1;
+
+    if (request) begin
+      saw_core_reset <= !rst_n || low_since_edge;
+      fall_window    <= !rst_n && rst_n_last && !low_since_edge;
+      exempt         <= 1'b0;
+    end else if (!saw_core_reset && !rst_n && open && !completion && !apb_pready) begin
       saw_core_reset <= 1'b1;
+      fall_window    <= 1'b1;
+    end else if (fall_window && pclk_rise) begin
+      fall_window <= 1'b0;
+      exempt      <= apb_pready;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -201,13 +255,15 @@ module reset_pulse_check (
   //              direction. So no access comes without a start, none comes
   //              twice, and the access of a transfer that was in flight at
   //              a reset may come before that reset but never after it.
-  // REPEAT       The weaker part of ACCESS that counts no reset: no access
-  //              comes while the latest start has had its access already.
   // ACKNOWLEDGE  A transfer to the clk domain that completes with
   //              apb_pslverr = 0 has had its access since its start.
   // IN_FLIGHT    A transfer to the clk domain that rst_n finds open
-  //              completes with apb_pslverr = 1. It is checked in every
-  //              step, reset or not.
+  //              completes with apb_pslverr = 1, unless its apb_pready
+  //              rises at the first pclk edge after the fall. That one
+  //              ends as without the reset, with the acknowledged
+  //              apb_pslverr. A normal end returns the acknowledged data,
+  //              and every end with apb_pslverr = 1 returns 0. It is
+  //              checked in every step, reset or not.
   always @* begin
     if (!in_reset) begin
 `ifdef ACCESS
@@ -217,18 +273,20 @@ module reset_pulse_check (
         assert (access_addr == waiting_addr && access_wdata == waiting_wdata
                 && access_write == waiting_write);
 `endif
-`ifdef REPEAT
-      if (served)
-        assert (waiting || owed);
-`endif
 `ifdef ACKNOWLEDGE
       if (good_end && open)
         assert (had_access);
 `endif
     end
 `ifdef IN_FLIGHT
-    if (completion && open && saw_core_reset)
+    if (completion && open && saw_core_reset && !exempt)
       assert (pslverr_last);
+    if (completion && open && exempt)
+      assert (acked && pslverr_last == acked_slverr);
+    if (completion && open && acked && !pslverr_last)
+      assert (prdata_last == acked_rdata);
+    if (completion && pslverr_last)
+      assert (prdata_last == 32'd0);
 `endif
   end
 
@@ -238,8 +296,6 @@ module reset_pulse_check (
 
   // A pulse is a reset port low after it was high once, and its edge count
   // holds the rising edges of both clocks while the port is low
-  reg       rst_n_last   = 1'b0;
-  reg       presetn_last = 1'b0;
   reg       core_up      = 1'b0;
   reg       apb_up       = 1'b0;
   reg       core_pulsed  = 1'b0;
@@ -252,9 +308,6 @@ module reset_pulse_check (
   wire edge_now = clk_rise || pclk_rise;
 
   always @($global_clock) begin
-    rst_n_last   <= rst_n;
-    presetn_last <= presetn;
-
     if (rst_n)
       core_up <= 1'b1;
     if (presetn)
@@ -376,6 +429,8 @@ module reset_pulse_check (
     cover (!in_reset && good_end && open && apb_pulsed && apb_edges == 2'd0);
     cover (!in_reset && completion && pslverr_last && open && hit_open);
     cover (!in_reset && completion && open && saw_core_reset && core_pulsed);
+    cover (completion && open && exempt && !pslverr_last);
+    cover (completion && open && saw_core_reset && !exempt && acked);
   end
 `endif
 `endif
