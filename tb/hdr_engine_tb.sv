@@ -25,6 +25,8 @@ module hdr_engine_tb;
   localparam int  GYRO_READY_CYCLES = 4;
   localparam int  IRQ_FALL_EDGES    = 4;
   localparam int  IRQ_RISE_EDGES    = 8;
+  localparam real SWEEP_STEP_NS     = 0.25;
+  localparam int  CUT_RECORD        = 1;
 
   localparam int  MAX_FRAMES        = 8;
   localparam int  MAX_REGS          = 1 << 12;
@@ -100,6 +102,15 @@ module hdr_engine_tb;
 
   localparam int TABLE_SAMPLES = 8;
   localparam int TABLE_INDICES [TABLE_SAMPLES] = '{0, 1, 2, 4, 8, 16, 24, WT_ENTRIES - 1};
+
+  // Staged registers that can be written while a frame runs
+  localparam int TARGET_COUNT = 9;
+  localparam logic [11:0] TARGETS [TARGET_COUNT] = '{
+    ADDR_TRACK_ORIGIN, ADDR_GAIN0, ADDR_FOCAL, ADDR_ROW_OFFSET1, ADDR_INV_FOCAL,
+    ADDR_LINE_STEP, ADDR_CENTER, ADDR_GAIN2, ADDR_ROW_OFFSET2
+  };
+
+  localparam int PULSE_LENGTHS = 12;
 
   // ==========================================================================
   // Ports
@@ -193,6 +204,7 @@ module hdr_engine_tb;
   real         reset_min_ns;
   real         reset_asserted_at = 0.0;
   real         last_pclk_rise = 0.0;
+  real         first_pclk_rise = 0.0;
 
   // Case data
   logic [31:0] meta_mem [0:4 * MAX_FRAMES + 1];
@@ -225,6 +237,8 @@ module hdr_engine_tb;
   // Streams
   bit          stream_on         = 0;
   bit          out_armed         = 0;
+  bit          out_unchecked     = 0;
+  bit          track_preloaded   = 0;
   bit          progress_armed    = 0;
   bit          sin_ready_allowed = 0;
   bit          sin_random        = 0;
@@ -233,6 +247,7 @@ module hdr_engine_tb;
   int          ready_percent     = 100;
   int          sin_percent_now   = 100;
   int          ready_percent_now = 100;
+  int          ready_ceiling     = 100;
   int          in_index          = 0;
   int          out_index         = 0;
   int          idle_cycles       = 0;
@@ -263,12 +278,20 @@ module hdr_engine_tb;
   int          edge_pixels       = 0;
 
   // Reset windows
-  int          core_low_edges  = 0;
-  int          core_high_edges = 0;
-  bit          core_reset_seen = 0;
-  int          apb_low_edges   = 0;
-  int          apb_high_edges  = 0;
-  bit          apb_reset_seen  = 0;
+  int          core_low_edges   = 0;
+  int          core_high_edges  = 0;
+  bit          core_reset_seen  = 0;
+  bit          core_fall_unseen = 0;
+  longint      core_rise_cycle  = 0;
+  real         core_fall_edge   = 0.0;
+  int          apb_low_edges    = 0;
+  int          apb_high_edges   = 0;
+  bit          apb_reset_seen   = 0;
+
+  // Gyro records, counted at the clk edge that takes them
+  int          gyro_taken       = 0;
+  logic [79:0] gyro_taken_data  = '0;
+  longint      gyro_taken_cycle = 0;
 
   // Throughput marks
   longint      mark_start;
@@ -299,16 +322,60 @@ module hdr_engine_tb;
 
   // APB master
   bit          apb_active = 0;
-  bit          apb_abort  = 0;
+  int          apb_owner  = 0;
+  event        apb_aborted;
   bit          apb_done   = 0;
   bit          apb_err    = 0;
   logic [31:0] apb_rdata  = '0;
+  real         apb_ready_at = -1.0;
   int          apb_edges  = 0;
   int          apb_transfer_edges = 0;
+  int          crossing_done = 0;
 
   // Mid-traffic interruption of a pass
-  typedef enum int {CUT_NONE, CUT_CORE, CUT_BOTH_CORE_FIRST, CUT_BOTH_APB_FIRST} cut_kind_t;
+  typedef enum int {CUT_NONE, CUT_CORE, CUT_BOTH_CORE_FIRST, CUT_BOTH_APB_FIRST, CUT_PULSE} cut_kind_t;
   cut_kind_t   cut_kind = CUT_NONE;
+
+  // Reset pulses
+  typedef enum int {PULSE_APB, PULSE_CORE, PULSE_BOTH} pulse_kind_t;
+  pulse_kind_t pulse_kind        = PULSE_APB;
+  bit          pulse_request     = 0;
+  bit          pulse_mid         = 0;
+  bit          pulse_window_open = 0;
+  bit          pulse_passes_stop = 0;
+  bit          pulse_passes_busy = 0;
+  bit          pulse_was_mid     = 0;
+  string       pulse_what        = "";
+  int          pulse_choice      = 0;
+  int          pulse_trials      = 0;
+  int          pulse_mid_trials  = 0;
+  int          pulse_crossing    = 0;
+  int          pulse_local       = 0;
+  int          pulse_refused     = 0;
+  int          crossing_floor    = 0;
+  int          pulse_cut_taken   = 0;
+  int          pulse_cut_dropped = 0;
+  int          pulse_edges_min   = 1 << 30;
+  int          pulse_edges_max   = 0;
+  logic [31:0] image_status      = '0;
+  logic [31:0] image_frames      = '0;
+  bit          image_running     = 0;
+
+  // Interrupt expected from STATUS and IRQ_ENABLE, checked outside a grace time
+  bit          irq_watch         = 0;
+  int          irq_grace         = 0;
+
+  // Register accesses of a trial, run by one loop
+  typedef enum int {OP_WRITE, OP_READ, OP_BRIDGE, OP_RUNNING} op_kind_t;
+  localparam int OP_LIMIT = 32;
+  op_kind_t    op_kind [OP_LIMIT];
+  logic [11:0] op_addr [OP_LIMIT];
+  logic [31:0] op_data [OP_LIMIT];
+  int          op_count = 0;
+
+  // Gyro records sent again during a frame
+  bit          gyro_replay       = 0;
+  bit          gyro_replay_busy  = 0;
 
   // ==========================================================================
   // Helpers
@@ -322,6 +389,18 @@ module hdr_engine_tb;
     end
     $finish;
   endtask
+
+  function automatic string reset_edge_text(input logic level, input int low_edges, input int high_edges,
+                                            input string reset, input string clock);
+    if (!level)
+      return $sformatf("%s low at %0d %s edges", reset, low_edges, clock);
+    return $sformatf("%s edge %0d after %s rose", clock, high_edges, reset);
+  endfunction
+
+  // The first pclk rising edge after the given time
+  function automatic real next_pclk_edge(input real at);
+    return first_pclk_rise + PCLK_NS * ($floor((at - first_pclk_rise) / PCLK_NS) + 1.0);
+  endfunction
 
   function automatic int unsigned next_random();
     rng_state = rng_state ^ (rng_state << 13);
@@ -432,6 +511,21 @@ module hdr_engine_tb;
            int'(addr[8:2]) < WT_ENTRIES;
   endfunction
 
+  function automatic bit is_crossing(input logic [11:0] addr);
+    return addr[11:2] > 1;
+  endfunction
+
+  // A value that the register can hold, other than 0, its reset value and
+  // the values given
+  function automatic logic [31:0] fresh_value(input logic [11:0] addr, input logic [31:0] avoid0,
+                                              input logic [31:0] avoid1, input logic [31:0] avoid2);
+    logic [31:0] value;
+    do
+      value = 32'(next_random()) & write_mask(addr);
+    while (value == 0 || value == reset_value(addr) || value == avoid0 || value == avoid1 || value == avoid2);
+    return value;
+  endfunction
+
   function automatic logic [31:0] reset_value(input logic [11:0] addr);
     case (addr)
       ADDR_ID:          return ID_VALUE;
@@ -502,6 +596,7 @@ module hdr_engine_tb;
   initial begin
     wait (seed_ready);
     #(pclk_phase_ns);
+    first_pclk_rise = $realtime;
     forever begin
       pclk = 1;
       #(PCLK_NS / 2.0);
@@ -520,11 +615,17 @@ module hdr_engine_tb;
     bit moved;
     int latency;
     int lane;
+    bit unseen;
 
     cycle = cycle + 1;
     moved = 0;
 
-    // Core reset window
+    // Core reset window. The handshake outputs are low from the fall of
+    // rst_n, so every edge of the window is checked, including the first
+    // edge after a pulse that no edge saw. The debug values clear at the
+    // first edge that sees the reset, so they are checked from the next.
+    unseen           = core_fall_unseen && rst_n;
+    core_fall_unseen = 0;
     if (!rst_n) begin
       core_low_edges  = core_low_edges + 1;
       core_high_edges = 0;
@@ -533,30 +634,54 @@ module hdr_engine_tb;
       core_low_edges = 0;
       if (core_high_edges < 1000)
         core_high_edges = core_high_edges + 1;
+      if (core_high_edges == 1)
+        core_rise_cycle = cycle;
     end
-    if ((!rst_n && core_low_edges >= 2) || (rst_n && core_reset_seen && core_high_edges <= 3)) begin
+    if (!rst_n || (core_reset_seen && core_high_edges <= 3)) begin
+      if (sin_valid && sin_ready)
+        fail($sformatf("stripe beat taken while the core is in reset (%s)",
+                       reset_edge_text(rst_n, core_low_edges, core_high_edges, "rst_n", "clk")));
+      if (gyro_valid && gyro_ready)
+        fail($sformatf("gyro record taken while the core is in reset (%s)",
+                       reset_edge_text(rst_n, core_low_edges, core_high_edges, "rst_n", "clk")));
+      if (mout_valid && mout_ready)
+        fail($sformatf("pixel taken while the core is in reset (%s)",
+                       reset_edge_text(rst_n, core_low_edges, core_high_edges, "rst_n", "clk")));
       if (sin_ready || gyro_ready || mout_valid || dbg_coord_valid || dbg_sample_valid)
-        fail($sformatf("core reset: sin_ready %b gyro_ready %b mout_valid %b dbg %b%b not low",
-                       sin_ready, gyro_ready, mout_valid, dbg_coord_valid, dbg_sample_valid));
+        fail($sformatf("core reset: sin_ready %b gyro_ready %b mout_valid %b dbg %b%b not low (%s)",
+                       sin_ready, gyro_ready, mout_valid, dbg_coord_valid, dbg_sample_valid,
+                       reset_edge_text(rst_n, core_low_edges, core_high_edges, "rst_n", "clk")));
+    end
+    if (gyro_valid && gyro_ready) begin
+      gyro_taken       = gyro_taken + 1;
+      gyro_taken_data  = gyro_data;
+      gyro_taken_cycle = cycle;
+    end
+    if (unseen) begin
+      dbg_shown_slot   = '0;
+      dbg_shown_col    = '0;
+      dbg_shown_sample = '0;
+    end else if ((!rst_n && core_low_edges >= 2) || (rst_n && core_reset_seen && core_high_edges <= 3)) begin
       if (dbg_coord_slot !== '0 || dbg_coord_col !== '0 || dbg_sample !== '0)
-        fail($sformatf("core reset: dbg_coord_slot %0d dbg_coord_col %0d dbg_sample %04x not 0",
-                       dbg_coord_slot, dbg_coord_col, dbg_sample));
+        fail($sformatf("core reset: dbg_coord_slot %0d dbg_coord_col %0d dbg_sample %04x not 0 (%s)",
+                       dbg_coord_slot, dbg_coord_col, dbg_sample,
+                       reset_edge_text(rst_n, core_low_edges, core_high_edges, "rst_n", "clk")));
       if (dbg_shown_slot != 0 || dbg_shown_col != 0 || dbg_shown_sample != 0)
         dbg_cleared = dbg_cleared + 1;
       dbg_shown_slot   = '0;
       dbg_shown_col    = '0;
       dbg_shown_sample = '0;
     end
-    if (!rst_n)
+    if (!rst_n || unseen)
       gyro_ready_seen = 0;
     else if (gyro_ready)
       gyro_ready_seen = 1;
     if (rst_n && core_reset_seen && core_high_edges == GYRO_READY_CYCLES + 1 && !gyro_ready_seen)
       fail("gyro_ready did not rise within 4 clk cycles after rst_n rose");
-    if (rst_n && core_reset_seen && sin_ready && !sin_ready_allowed)
+    if (rst_n && !unseen && core_reset_seen && sin_ready && !sin_ready_allowed)
       fail("sin_ready high while no frame was started");
 
-    if (rst_n && core_reset_seen) begin
+    if (rst_n && !unseen && core_reset_seen) begin
       // Input beats
       if (sin_valid && sin_ready) begin
         if (sin_from_drain) begin
@@ -576,6 +701,8 @@ module hdr_engine_tb;
           fail($sformatf("pixel %06x (mout_first %b) sent while no pixel is expected", mout_data, mout_first));
         else if (out_index >= total_pixels)
           fail($sformatf("extra pixel %06x after the %0d expected", mout_data, total_pixels));
+        else if (out_unchecked)
+          ;
         else if (mout_data !== mout_mem[out_index])
           fail($sformatf("pixel %0d (row %0d of the pass, column %0d): got %06x, expected %06x",
                          out_index, out_index / ROW_PIXELS, out_index % ROW_PIXELS,
@@ -583,7 +710,7 @@ module hdr_engine_tb;
         else if (mout_first !== frame_first_pixel(out_index))
           fail($sformatf("pixel %0d: mout_first %b, expected %b", out_index, mout_first,
                          frame_first_pixel(out_index)));
-        if (passthrough) begin
+        if (passthrough && !out_unchecked) begin
           if (mout_data !== {8'h0, short_sample(out_index)})
             fail($sformatf("pixel %0d (row %0d of the pass, column %0d): got %06x, short exposure sent %04x",
                            out_index, out_index / ROW_PIXELS, out_index % ROW_PIXELS,
@@ -689,11 +816,11 @@ module hdr_engine_tb;
     // Next beat and ready
     if (cycle % 64 == 0) begin
       sin_percent_now   = sin_random   ? sin_percent   + random_below(101 - sin_percent)   : 100;
-      ready_percent_now = ready_random ? ready_percent + random_below(101 - ready_percent) : 100;
+      ready_percent_now = ready_random ? ready_percent + random_below(ready_ceiling + 1 - ready_percent) : 100;
     end
     if (!stream_on)
       sin_valid <= 0;
-    else if (sin_valid && !(rst_n && sin_ready))
+    else if (sin_valid && !sin_ready)
       ;
     else if (drain_index < drain_end) begin
       sin_valid      <= random_below(100) < sin_percent_now;
@@ -736,6 +863,9 @@ module hdr_engine_tb;
   // APB clock monitors
   // ==========================================================================
 
+  // The response and the interrupt are 0 from the fall of presetn, so every
+  // edge of the window is checked, including the first edge after a pulse
+  // that no edge saw.
   always @(posedge pclk) begin
     last_pclk_rise = $realtime;
     if (!presetn) begin
@@ -747,13 +877,68 @@ module hdr_engine_tb;
       if (apb_high_edges < 1000)
         apb_high_edges = apb_high_edges + 1;
     end
-    if ((!presetn && apb_low_edges >= 2) || (presetn && apb_reset_seen && apb_high_edges <= 3)) begin
+    if (!presetn || (apb_reset_seen && apb_high_edges <= 3)) begin
+      if (apb_psel && apb_penable && apb_pready)
+        fail($sformatf("APB transfer completed while the APB side is in reset (%s)",
+                       reset_edge_text(presetn, apb_low_edges, apb_high_edges, "presetn", "pclk")));
       if (apb_pready || apb_pslverr || apb_prdata != 0 || apb_irq)
-        fail($sformatf("APB reset: pready %b pslverr %b prdata %08x irq %b not 0",
-                       apb_pready, apb_pslverr, apb_prdata, apb_irq));
+        fail($sformatf("APB reset: pready %b pslverr %b prdata %08x irq %b not 0 (%s)",
+                       apb_pready, apb_pslverr, apb_prdata, apb_irq,
+                       reset_edge_text(presetn, apb_low_edges, apb_high_edges, "presetn", "pclk")));
     end else if (presetn && apb_reset_seen && apb_pready && !(apb_psel && apb_penable))
       fail("apb_pready high outside an access phase");
   end
+
+  // Interrupt level against the register image
+  always @(posedge pclk) begin
+    logic [3:0] enabled;
+    string      outcome;
+    enabled = image_status[3:0] & shadow[ADDR_IRQ_ENABLE[11:2]][3:0];
+    outcome = "an interrupt lost";
+    if (apb_irq)
+      outcome = "an interrupt that no transfer asked for";
+    if (irq_grace > 0)
+      irq_grace = irq_grace - 1;
+    else if (irq_watch && presetn && apb_irq !== (enabled[3:1] != 0))
+      fail($sformatf("apb_irq %b with STATUS %08x and IRQ_ENABLE %08x, %s, after the %s",
+                     apb_irq, image_status, shadow[ADDR_IRQ_ENABLE[11:2]], outcome, pulse_what));
+  end
+
+  // A reset pulse that no clock edge sees still opens the reset windows
+  always @(negedge rst_n) begin
+    crossing_done    = 0;
+    core_fall_edge   = next_pclk_edge($realtime);
+    core_fall_unseen = 1;
+    core_high_edges  = 0;
+    core_reset_seen  = 1;
+    hold_pending     = 0;
+    gyro_ready_seen  = 0;
+  end
+
+  always @(negedge presetn) begin
+    crossing_done  = 0;
+    apb_high_edges = 0;
+    apb_reset_seen = 1;
+  end
+
+  // Outputs at the falls themselves, 1 ps after them
+  always @(negedge rst_n) begin
+    #(0.001);
+    if (!rst_n && (sin_ready || gyro_ready || mout_valid || dbg_coord_valid || dbg_sample_valid))
+      fail($sformatf("sin_ready %b gyro_ready %b mout_valid %b dbg %b%b not low at the fall of rst_n",
+                     sin_ready, gyro_ready, mout_valid, dbg_coord_valid, dbg_sample_valid));
+  end
+
+  always @(negedge presetn) begin
+    #(0.001);
+    if (!presetn && (apb_pready || apb_pslverr || apb_prdata != 0 || apb_irq))
+      fail($sformatf("pready %b pslverr %b prdata %08x irq %b not 0 at the fall of presetn",
+                     apb_pready, apb_pslverr, apb_prdata, apb_irq));
+  end
+
+  // A transfer's apb_pready, by the edge that raised it
+  always @(posedge apb_pready)
+    apb_ready_at = $realtime;
 
   // ==========================================================================
   // Timing helpers
@@ -791,19 +976,27 @@ module hdr_engine_tb;
   // APB master
   // ==========================================================================
 
-  // One access; now = 1 raises apb_psel at once instead of after the next edge.
+  // One access; now = 1 raises apb_psel at once instead of after the next
+  // edge. An abort frees the bus and ends the aborted call at once.
   task automatic apb_access(input bit write, input logic [11:0] addr,
                             input logic [31:0] wdata, input bit now);
+    int owner;
     if (apb_active)
       fail("testbench issued two APB accesses at once");
-    apb_done  = 0;
-    apb_err   = 0;
-    apb_rdata = '0;
-    apb_edges = 0;
-    apb_abort = 0;
+    apb_owner = apb_owner + 1;
+    owner     = apb_owner;
+    apb_done     = 0;
+    apb_err      = 0;
+    apb_rdata    = '0;
+    apb_edges    = 0;
+    apb_ready_at = -1.0;
     if (!now) begin
-      @(posedge pclk);
+      @(posedge pclk or apb_aborted);
+      if (owner != apb_owner)
+        return;
       #(DRIVE_NS);
+      if (owner != apb_owner)
+        return;
     end
     apb_active  = 1;
     apb_psel    = 1;
@@ -812,10 +1005,10 @@ module hdr_engine_tb;
     apb_paddr   = addr;
     apb_pwdata  = wdata;
     forever begin
-      @(posedge pclk);
+      @(posedge pclk or apb_aborted);
+      if (owner != apb_owner)
+        return;
       apb_edges = apb_edges + 1;
-      if (apb_abort)
-        break;
       if (apb_penable && apb_pready) begin
         apb_rdata = apb_prdata;
         apb_err   = apb_pslverr;
@@ -825,10 +1018,15 @@ module hdr_engine_tb;
       if (apb_edges > APB_TIMEOUT_EDGES)
         fail($sformatf("APB %s of %03x got no apb_pready", write ? "write" : "read", addr));
       #(DRIVE_NS);
-      if (!apb_abort)
-        apb_penable = 1;
+      if (owner != apb_owner)
+        return;
+      apb_penable = 1;
     end
+    if (!apb_err && is_crossing(addr))
+      crossing_done = crossing_done + 1;
     #(DRIVE_NS);
+    if (owner != apb_owner)
+      return;
     apb_psel    = 0;
     apb_penable = 0;
     apb_active  = 0;
@@ -929,9 +1127,11 @@ module hdr_engine_tb;
   endtask
 
   task automatic abort_apb_master();
-    apb_abort   = 1;
+    apb_owner   = apb_owner + 1;
     apb_psel    = 0;
     apb_penable = 0;
+    apb_active  = 0;
+    -> apb_aborted;
   endtask
 
   task automatic reset_both_idle();
@@ -946,6 +1146,26 @@ module hdr_engine_tb;
     presetn = 1;
     wait_pclk(8);
     wait_clk(8);
+  endtask
+
+  // The outcome of a transfer that the last fall of rst_n met, judged at
+  // the ports. If apb_pready rose no later than the first pclk edge after
+  // the fall, the transfer ends normally, else with apb_pslverr and no data.
+  task automatic check_core_cut(input string what, input bit write, input logic [31:0] value);
+    bit normal;
+
+    // The fall may be in this time step, and its own process records its edge
+    #(0.001);
+    if (!apb_done)
+      fail($sformatf("%s: the transfer that rst_n met did not complete", what));
+    normal = apb_ready_at >= 0.0 && apb_ready_at < core_fall_edge + 0.001;
+    if (normal && (apb_err || (!write && apb_rdata !== value)))
+      fail($sformatf("%s: apb_pready rose at %0.3f ns, by the first pclk edge after rst_n fell (%0.3f ns), but the %s ended with apb_pslverr %b and data %08x, expected a normal end%s",
+                     what, apb_ready_at, core_fall_edge, access_name(write), apb_err, apb_rdata,
+                     write ? "" : $sformatf(" with %08x", value)));
+    if (!normal && (!apb_err || apb_rdata !== 0))
+      fail($sformatf("%s: apb_pready rose at %0.3f ns, after the first pclk edge after rst_n fell (%0.3f ns), but the %s ended with apb_pslverr %b and data %08x",
+                     what, apb_ready_at, core_fall_edge, access_name(write), apb_err, apb_rdata));
   endtask
 
   // Core reset with an access in flight. The access starts at the pclk edge
@@ -972,10 +1192,7 @@ module hdr_engine_tb;
       end
     join
     caught = !done_at_assert && !ready_at_assert;
-    if (done_at_assert && apb_err)
-      fail($sformatf("write to %03x completed before rst_n fell but with apb_pslverr", addr));
-    if (caught && !apb_err)
-      fail($sformatf("write to %03x in flight at rst_n completed without apb_pslverr", addr));
+    check_core_cut($sformatf("write to %03x with rst_n after edge %0d", addr, edge_index), 1, '0);
   endtask
 
   // Release rst_n with an access to a core register already selected in the
@@ -1126,26 +1343,31 @@ module hdr_engine_tb;
     apb_write(ADDR_CTRL, CTRL_ENABLE);
   endtask
 
-  // Inputs change a little after the edge and ready is sampled at the
-  // falling edge, because Verilator lets a design see a value assigned at
-  // its own sampling edge.
-  task automatic send_gyro(input int first, input int count);
+  // Inputs change a little after the edge, because Verilator lets a design
+  // see a value assigned at its own sampling edge. The record is held, also
+  // through a core reset, until the clk monitor counts it taken.
+  task automatic hold_gyro(input logic [79:0] record, input string what);
+    int taken;
     int waited;
+    gyro_valid = 1;
+    gyro_data  = record;
+    taken      = gyro_taken;
+    waited     = 0;
+    do begin
+      @(posedge clk);
+      #(CLK_DRIVE_NS);
+      waited++;
+      if (waited > 20000)
+        fail($sformatf("%s not taken", what));
+    end while (gyro_taken == taken);
+    gyro_valid = 0;
+  endtask
+
+  task automatic send_gyro(input int first, input int count);
     for (int i = first; i < first + count; i++) begin
       @(posedge clk);
       #(CLK_DRIVE_NS);
-      gyro_valid = 1;
-      gyro_data  = gyro_mem[i];
-      waited = 0;
-      do begin
-        @(negedge clk);
-        waited++;
-        if (waited > 20000)
-          fail($sformatf("gyro record %0d not taken", i));
-      end while (!(rst_n && gyro_ready));
-      @(posedge clk);
-      #(CLK_DRIVE_NS);
-      gyro_valid = 0;
+      hold_gyro(gyro_mem[i], $sformatf("gyro record %0d", i));
     end
   endtask
 
@@ -1211,8 +1433,10 @@ module hdr_engine_tb;
 
     // Frame 0 setup
     apply_writes(0, test_name == "apb" ? WRITES_REGISTERS : WRITES_ALL);
-    send_gyro(gyro_first[0], gyro_count[0]);
-    wait_gyro_idle();
+    if (!track_preloaded) begin
+      send_gyro(gyro_first[0], gyro_count[0]);
+      wait_gyro_idle();
+    end
     hook_before_start();
 
     // Start
@@ -1283,7 +1507,7 @@ module hdr_engine_tb;
       end
       "apb",
       "reset_apb": begin
-        apb_write(ADDR_IRQ_ENABLE, 32'h2);
+        apb_write(ADDR_IRQ_ENABLE, pulse_mid ? 32'hC : 32'h2);
         expect_irq(0, 0, "before the first frame");
       end
       "reset_core",
@@ -1332,10 +1556,17 @@ module hdr_engine_tb;
     case (test_name)
       "align":      align_last_frame();
       "apb":        apb_last_frame();
-      "reset_apb":  apb_reset_trials();
+      "reset_apb": begin
+        if (pulse_mid)
+          pulse_window(cut);
+        else
+          apb_reset_trials();
+      end
       "reset_core",
       "reset_both": begin
-        if (cut_kind != CUT_NONE) begin
+        if (pulse_mid)
+          pulse_window(cut);
+        else if (cut_kind != CUT_NONE) begin
           cut_traffic();
           cut = 1;
         end
@@ -1636,21 +1867,59 @@ module hdr_engine_tb;
       fail("no presetn trial fell within the frame");
   endtask
 
-  // presetn with apb_irq high clears the interrupt output only
+  // presetn about 1 ns after the pclk edge that raised apb_pready. The
+  // response and the interrupt are 0 from the fall, and the master, which
+  // still holds the access, must not see it complete at the next edge.
+  task automatic apb_reset_at_ready(input logic [11:0] addr, input bit refused);
+    bit completed;
+    fork
+      apb_access(0, addr, 32'(next_random()), 0);
+      begin
+        wait (apb_active);
+        do begin
+          @(posedge pclk);
+          #(DRIVE_NS + 0.1);
+        end while (!apb_pready);
+        if (!apb_irq || apb_pslverr !== refused || (!refused && apb_prdata == 0))
+          fail($sformatf("read of %03x before presetn: apb_irq %b, apb_pslverr %b and data %08x, expected irq high and %s",
+                         addr, apb_irq, apb_pslverr, apb_prdata, refused ? "an error" : "data"));
+        presetn           = 0;
+        reset_asserted_at = $realtime;
+        #(0.001);
+        if (apb_pready || apb_pslverr || apb_prdata != 0 || apb_irq)
+          fail($sformatf("read of %03x: pready %b pslverr %b prdata %08x irq %b, not 0 as presetn fell %0.1f ns after the edge that raised apb_pready",
+                         addr, apb_pready, apb_pslverr, apb_prdata, apb_irq, DRIVE_NS + 0.1));
+        @(posedge pclk);
+        #(0.1);
+        completed = apb_done;
+        abort_apb_master();
+      end
+    join
+    if (completed)
+      fail($sformatf("read of %03x completed at the first pclk edge after presetn fell", addr));
+  endtask
+
+  // presetn with apb_irq high clears the interrupt output only: at a random
+  // point, and with apb_pready high for a read and for a refused read
   task automatic apb_reset_with_irq();
-    expect_irq(1, IRQ_RISE_EDGES, "after the frame");
-    #(random_unit() * PCLK_NS);
-    presetn           = 0;
-    reset_asserted_at = $realtime;
-    hold_reset();
-    settle();
-    presetn = 1;
-    apb_access(0, ADDR_STATUS, '0, 1);
-    if (apb_err || apb_rdata != (expected_status | 32'h2))
-      fail($sformatf("STATUS read %08x with apb_pslverr %b after presetn, expected %08x",
-                     apb_rdata, apb_err, expected_status | 32'h2));
-    expect_irq(1, IRQ_RISE_EDGES, "after presetn with FRAME_DONE still set");
-    apb_expect(ADDR_IRQ_ENABLE, 32'h2, "IRQ_ENABLE after presetn");
+    for (int kind = 0; kind < 3; kind++) begin
+      expect_irq(1, IRQ_RISE_EDGES, "after the frame");
+      if (kind == 0) begin
+        #(random_unit() * PCLK_NS);
+        presetn           = 0;
+        reset_asserted_at = $realtime;
+      end else
+        apb_reset_at_ready(kind == 1 ? ADDR_STATUS : ERROR_ADDRESSES[0], kind == 2);
+      hold_reset();
+      settle();
+      presetn = 1;
+      apb_access(0, ADDR_STATUS, '0, 1);
+      if (apb_err || apb_rdata != (expected_status | 32'h2))
+        fail($sformatf("STATUS read %08x with apb_pslverr %b after presetn, expected %08x",
+                       apb_rdata, apb_err, expected_status | 32'h2));
+      expect_irq(1, IRQ_RISE_EDGES, "after presetn with FRAME_DONE still set");
+      apb_expect(ADDR_IRQ_ENABLE, 32'h2, "IRQ_ENABLE after presetn");
+    end
   endtask
 
   // Core reset or both resets at a random point of the frame
@@ -1802,6 +2071,659 @@ module hdr_engine_tb;
   endtask
 
   // ==========================================================================
+  // Core reset at the ports
+  // ==========================================================================
+
+  // The case's records with their rates negated, so that every track entry
+  // that a frame reads differs from the case's
+  function automatic logic [79:0] other_rates(input logic [79:0] record);
+    logic [79:0] result;
+    result        = record;
+    result[63:48] = -record[63:48];
+    result[47:32] = -record[47:32];
+    result[31:16] = -record[31:16];
+    return result;
+  endfunction
+
+  // rst_n about 300 ps after a clk edge after which gyro_ready, sin_ready and
+  // mout_valid are high, with the sources and the sink ready. Nothing may be
+  // taken at the next edge. The gyro source keeps its record through the
+  // reset and the block takes it afterwards. The frame runs on a track of
+  // other rates and its pixels are not compared. The rest of the records
+  // follow, and the next pass, which sends none, checks the track.
+  task automatic port_reset_trial();
+    logic [79:0] record;
+    int          taken;
+    int          searched;
+    bit          found;
+    real         fall_at;
+    real         edge_at;
+
+    // Frame on a track of other rates
+    begin_pass();
+    out_unchecked = 1;
+    apply_writes(0);
+    for (int i = gyro_first[0]; i < gyro_first[0] + gyro_count[0]; i++) begin
+      @(posedge clk);
+      #(CLK_DRIVE_NS);
+      hold_gyro(other_rates(gyro_mem[i]), $sformatf("gyro record %0d of other rates", i));
+    end
+    wait_gyro_idle();
+    sin_ready_allowed = 1;
+    apb_write(ADDR_CTRL, CTRL_COMMIT | CTRL_ENABLE);
+    progress_armed = 1;
+    send_gyro(gyro_first[0], CUT_RECORD);
+    while (out_index == 0)
+      @(posedge clk);
+
+    // Edge E0, with the fall kept 50 ps away from pclk edges
+    found    = 0;
+    searched = 0;
+    while (!found) begin
+      @(posedge clk);
+      #(CLK_DRIVE_NS);
+      searched = searched + 1;
+      if (searched > 4000)
+        fail("no clk edge with gyro_ready, sin_ready and mout_valid high while the frame ran");
+      fall_at = $realtime + 0.3 - CLK_DRIVE_NS;
+      edge_at = next_pclk_edge(fall_at);
+      found   = gyro_ready && !gyro_valid && sin_valid && sin_ready && mout_valid && mout_ready &&
+                edge_at - fall_at > 0.05 && fall_at - (edge_at - PCLK_NS) > 0.05;
+    end
+
+    // The record goes up with gyro_ready high, and rst_n falls alone
+    record = gyro_mem[gyro_first[0] + CUT_RECORD];
+    taken  = gyro_taken;
+    fork
+      hold_gyro(record, "gyro record offered as rst_n fell");
+      begin
+        #(fall_at - $realtime);
+        rst_n             = 0;
+        reset_asserted_at = $realtime;
+        core_reset_effects();
+        start_drain();
+        hold_reset();
+        release_core_with_access();
+      end
+    join
+    if (gyro_taken_cycle < core_rise_cycle)
+      fail($sformatf("the gyro record offered as rst_n fell was taken at cycle %0d, before rst_n rose at cycle %0d",
+                     gyro_taken_cycle, core_rise_cycle));
+    if (gyro_taken != taken + 1 || gyro_taken_data !== record)
+      fail($sformatf("%0d gyro records taken after rst_n fell, the last %020x, expected the record offered as it fell, %020x",
+                     gyro_taken - taken, gyro_taken_data, record));
+    if (gyro_taken_cycle > core_rise_cycle + GYRO_READY_CYCLES)
+      fail($sformatf("the gyro record offered as rst_n fell was taken %0d cycles after rst_n rose",
+                     gyro_taken_cycle - core_rise_cycle));
+    $display("rst_n fell 300 ps after a clk edge with gyro_ready, sin_ready and mout_valid high, at pixel %0d and beat %0d; gyro record %0d taken %0d cycles after rst_n rose",
+             out_index, in_index, CUT_RECORD, gyro_taken_cycle - core_rise_cycle);
+
+    // Rest of the track
+    send_gyro(gyro_first[0] + CUT_RECORD + 1, gyro_count[0] - CUT_RECORD - 1);
+    wait_gyro_idle();
+    out_unchecked = 0;
+  endtask
+
+  // rst_n swept across a read of a staged register in steps of 0.25 ns, and
+  // also 20 and 35 ps before each pclk edge, one read per reset
+  function automatic real sweep_offset(input int index, input int steps);
+    if (index < steps)
+      return 0.1 + SWEEP_STEP_NS * index;
+    return PCLK_NS * real'((index - steps) / 2 + 1) - DRIVE_NS - ((index - steps) % 2 == 0 ? 0.02 : 0.035);
+  endfunction
+
+  task automatic core_reset_read_sweep();
+    logic [11:0] target;
+    logic [31:0] value;
+    int          steps;
+    int          edges;
+    real         fall_at;
+    real         half;
+    real         phase;
+    real         before_edge;
+    int          first_edge;
+    int          first_edge_close;
+    int          later_edge;
+    int          ready_before;
+
+    target = ADDR_GAIN2;
+    measure_transfer(target);
+    edges            = apb_transfer_edges + 3;
+    steps            = int'($floor(edges * PCLK_NS / SWEEP_STEP_NS));
+    first_edge       = 0;
+    first_edge_close = 0;
+    later_edge       = 0;
+    ready_before     = 0;
+    for (int i = 0; i < steps + 2 * edges; i++) begin
+      value = fresh_value(target, shadow[target[11:2]], 0, 0);
+      apb_write(target, value);
+      fork
+        apb_access(0, target, 32'(next_random()), 0);
+        begin
+          wait (apb_active);
+          fall_at = $realtime + sweep_offset(i, steps);
+
+          // Keep 4 ps from clk edges, moving the fall earlier
+          half  = clk_period_ns / 2.0;
+          phase = fall_at - half * $floor(fall_at / half);
+          if (phase < 0.004 || phase > half - 0.004)
+            fall_at = fall_at - 0.008;
+          #(fall_at - $realtime);
+          rst_n             = 0;
+          reset_asserted_at = $realtime;
+          core_reset_effects();
+        end
+      join
+      check_core_cut($sformatf("read of %03x with rst_n %0.3f ns after the start", target, sweep_offset(i, steps)),
+                     0, value);
+      before_edge = core_fall_edge - fall_at;
+      if (apb_ready_at < fall_at)
+        ready_before = ready_before + 1;
+      else if (apb_ready_at < core_fall_edge + 0.001) begin
+        first_edge = first_edge + 1;
+        if (before_edge < 0.05)
+          first_edge_close = first_edge_close + 1;
+      end else
+        later_edge = later_edge + 1;
+      hold_reset();
+      release_core_with_access();
+    end
+    $display("rst_n swept across %0d reads of %03x (%0d pclk edges each): %0d ended normally with apb_pready at the first pclk edge after the fall (%0d with the fall under 50 ps before it), %0d with apb_pslverr, %0d after apb_pready had risen",
+             steps + 2 * edges, target, apb_transfer_edges, first_edge, first_edge_close, later_edge, ready_before);
+    if (first_edge_close == 0 || later_edge == 0 || ready_before == 0)
+      fail("the rst_n sweep missed one of its outcomes");
+  endtask
+
+  // ==========================================================================
+  // Reset pulses
+  // ==========================================================================
+
+  // Under one clk cycle, one to three clk cycles, under one pclk cycle, one
+  // to five pclk cycles, 31 clk cycles and the minimum of both clocks
+  function automatic real pulse_length(input int index);
+    case (index)
+      0:       return 0.4 * clk_period_ns;
+      1:       return clk_period_ns;
+      2:       return 2.0 * clk_period_ns;
+      3:       return 3.0 * clk_period_ns;
+      4:       return 0.7 * PCLK_NS;
+      5:       return PCLK_NS;
+      6:       return 2.0 * PCLK_NS;
+      7:       return 16.0 * clk_period_ns;
+      8:       return 4.0 * PCLK_NS;
+      9:       return (RESET_PCLK_CYCLES - 1) * PCLK_NS;
+      10:      return (RESET_CLK_CYCLES - 1) * clk_period_ns;
+      default: return reset_min_ns;
+    endcase
+  endfunction
+
+  function automatic string pulse_name(input pulse_kind_t which);
+    case (which)
+      PULSE_APB:  return "presetn";
+      PULSE_CORE: return "rst_n";
+      default:    return "presetn and rst_n";
+    endcase
+  endfunction
+
+  // Reset edges are kept 40 ps away from every clock edge, because zero-delay
+  // simulation would otherwise order them against the clock at random.
+  function automatic real clear_of_edges(input real at);
+    real half;
+    real phase;
+    bit  near;
+    half = clk_period_ns / 2.0;
+    do begin
+      phase = at - half * $floor(at / half);
+      near  = phase < 0.04 || phase > half - 0.04;
+      phase = at - pclk_phase_ns - PCLK_NS / 2.0 * $floor((at - pclk_phase_ns) / (PCLK_NS / 2.0));
+      near  = near || phase < 0.04 || phase > PCLK_NS / 2.0 - 0.04;
+      if (near)
+        at = at + 0.02;
+    end while (near);
+    return at;
+  endfunction
+
+  function automatic string access_name(input bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // A crossing transfer that completes sooner than any uninterrupted one
+  // took an acknowledge meant for another transfer. The interrupt may move
+  // while a write to STATUS or IRQ_ENABLE is still in flight.
+  task automatic pulse_access(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                              input bit now, input int min_edges);
+    bit moves_irq;
+    moves_irq = write && (addr == ADDR_STATUS || addr == ADDR_IRQ_ENABLE);
+    if (moves_irq)
+      irq_grace = 1 << 20;
+    apb_access(write, addr, data, now);
+    if (moves_irq)
+      irq_grace = IRQ_RISE_EDGES + 1;
+    if (apb_err)
+      pulse_refused = pulse_refused + 1;
+    else if (!is_crossing(addr))
+      pulse_local = pulse_local + 1;
+    else begin
+      pulse_crossing = pulse_crossing + 1;
+      if (apb_edges < min_edges)
+        fail($sformatf("%s of %03x completed after %0d pclk edges, sooner than an uninterrupted crossing transfer",
+                       access_name(write), addr, apb_edges));
+      if (min_edges == crossing_floor && apb_edges < pulse_edges_min)
+        pulse_edges_min = apb_edges;
+      if (min_edges == crossing_floor && apb_edges > pulse_edges_max)
+        pulse_edges_max = apb_edges;
+    end
+  endtask
+
+  function automatic void add_op(input op_kind_t kind, input logic [11:0] addr, input logic [31:0] data);
+    op_kind[op_count] = kind;
+    op_addr[op_count] = addr;
+    op_data[op_count] = data;
+    op_count = op_count + 1;
+  endfunction
+
+  // Every register against the image. While the frame runs, STATUS and
+  // FRAME_COUNT show it running or just done, and the tables are closed.
+  function automatic void add_image_ops();
+    logic [11:0] addr;
+    for (int i = 0; i < REGISTER_COUNT; i++) begin
+      addr = REGISTERS[i];
+      if (image_running && (addr == ADDR_STATUS || addr == ADDR_FRAME_COUNT))
+        add_op(OP_RUNNING, addr, '0);
+      else if (addr == ADDR_STATUS)
+        add_op(OP_READ, addr, image_status);
+      else if (addr == ADDR_FRAME_COUNT)
+        add_op(OP_READ, addr, image_frames);
+      else if (addr == ADDR_BRIDGE)
+        add_op(OP_READ, addr, '0);
+      else
+        add_op(OP_READ, addr, shadow[addr[11:2]]);
+    end
+    if (!image_running) begin
+      addr = table_address(pulse_choice % 3, pulse_choice * 5 % WT_ENTRIES);
+      add_op(OP_READ, addr, shadow[addr[11:2]]);
+    end
+  endfunction
+
+  task automatic run_ops(input string what);
+    int  tries;
+    bit  done_seen;
+    done_seen = 0;
+    for (int i = 0; i < op_count; i++) begin
+      tries = 0;
+      do begin
+        pulse_access(op_kind[i] == OP_WRITE, op_addr[i],
+                     op_kind[i] == OP_WRITE ? op_data[i] : 32'(next_random()), 1, crossing_floor);
+        tries = tries + 1;
+      end while (op_kind[i] == OP_BRIDGE && !apb_err && apb_rdata != 0 && tries < 20);
+      if (apb_err)
+        fail($sformatf("%s: %s of %03x completed with apb_pslverr", what,
+                       access_name(op_kind[i] == OP_WRITE), op_addr[i]));
+      case (op_kind[i])
+        OP_WRITE:
+          shadow_write(op_addr[i], op_data[i]);
+        OP_READ:
+          if (apb_rdata !== op_data[i])
+            fail($sformatf("%s: register %03x read %08x, expected %08x", what, op_addr[i], apb_rdata, op_data[i]));
+        OP_BRIDGE:
+          if (apb_rdata != 0)
+            fail($sformatf("%s: BRIDGE.CORE_RESET stayed 1 after rst_n rose", what));
+        default:
+          if (op_addr[i] == ADDR_STATUS) begin
+            done_seen = apb_rdata[1];
+            if ((apb_rdata[1:0] != 2'b01 && apb_rdata[1:0] != 2'b10) || (apb_rdata & ~32'h3 & ~expected_status) != 0)
+              fail($sformatf("%s: STATUS read %08x while the frame runs or has just ended", what, apb_rdata));
+          end else if (apb_rdata > 1 || (done_seen && apb_rdata != 1))
+            fail($sformatf("%s: FRAME_COUNT read %08x in the first frame, FRAME_DONE %b", what, apb_rdata, done_seen));
+      endcase
+    end
+    op_count = 0;
+  endtask
+
+  task automatic start_gyro_replay();
+    if (!gyro_mem[gyro_first[0]][79])
+      fail($sformatf("case %s: the first gyro record does not restart the track, so the records cannot be sent again",
+                     case_name));
+    gyro_replay      = 1;
+    gyro_replay_busy = 1;
+    fork
+      begin
+        int record;
+        record = 0;
+        while (gyro_replay) begin
+          send_gyro(gyro_first[0] + record, 1);
+          record = (record + 1) % gyro_count[0];
+        end
+        gyro_replay_busy = 0;
+      end
+    join_none
+  endtask
+
+  task automatic stop_gyro_replay();
+    gyro_replay = 0;
+    wait (!gyro_replay_busy);
+  endtask
+
+  // One pulse in the given cycle of a crossing transfer to a staged register
+  // or table entry, with the next access selected in the first pclk cycle
+  // after the release. The register written last holds a value that neither
+  // its reset nor a repeated transfer would leave, and the register read
+  // last before it holds another value, so a repeated access or a taken
+  // acknowledge of another transfer shows in the data.
+  task automatic pulse_trial(input pulse_kind_t which, input int length_index, input int offset,
+                             input bit write_last, input bit odd, input bit mid);
+    logic [11:0] target;
+    logic [11:0] other;
+    logic [31:0] previous;
+    logic [31:0] written;
+    logic [31:0] other_value;
+    logic [31:0] next_value;
+    string       what;
+    bit          core;
+    bit          apb;
+    bit          done_at_assert;
+    bit          first_cycle;
+    bit          follow_write;
+    logic [11:0] follow_addr;
+    int          min_edges;
+    real         fall_at;
+    real         rise_at;
+
+    core = which != PULSE_APB;
+    apb  = which != PULSE_CORE;
+    what = $sformatf("%s pulse of %0.2f ns after edge %0d of a %s", pulse_name(which),
+                     pulse_length(length_index), offset, access_name(write_last));
+    pulse_what = what;
+
+    // Registers of the trial
+    pulse_choice = pulse_choice + 1;
+    other        = TARGETS[(pulse_choice + 4) % TARGET_COUNT];
+    if (!mid && pulse_choice % 5 == 4)
+      target = table_address(pulse_choice % 3, pulse_choice * 7 % WT_ENTRIES);
+    else if (!mid && which == PULSE_APB && pulse_choice % 5 == 2)
+      target = ADDR_IRQ_ENABLE;
+    else
+      target = TARGETS[pulse_choice % TARGET_COUNT];
+
+    // Distinct values, and the parity of crossing transfers since the reset
+    other_value = shadow[other[11:2]];
+    if (other_value == 0 || other_value == reset_value(other)) begin
+      other_value = fresh_value(other, shadow[target[11:2]], 0, 0);
+      add_op(OP_WRITE, other, other_value);
+    end
+    previous = fresh_value(target, shadow[target[11:2]], other_value, 0);
+    add_op(OP_WRITE, target, previous);
+    if ((crossing_done + op_count + 1) % 2 != int'(odd))
+      add_op(OP_READ, target, previous);
+    add_op(OP_READ, other, other_value);
+    run_ops({what, ": before the pulse"});
+    written    = fresh_value(target, previous, other_value, 0);
+    next_value = fresh_value(target, previous, written, other_value);
+
+    // The pulse. presetn ends the transfer at once, rst_n alone lets it run.
+    irq_grace = 1 << 20;
+    fork
+      apb_access(write_last, target, write_last ? written : ~written, 0);
+      begin
+        wait (apb_active);
+        if (offset < 0)
+          #(0.5);
+        else begin
+          wait_pclk(offset + 1);
+          #(1.3 + 2.4 * random_unit());
+        end
+        fall_at = clear_of_edges($realtime);
+        #(fall_at - $realtime);
+        done_at_assert = apb_done || !apb_active;
+        if (core)
+          rst_n = 0;
+        if (apb)
+          presetn = 0;
+        if (apb && !done_at_assert)
+          abort_apb_master();
+        pulse_was_mid = mid && gyro_replay && out_armed && out_index > 0 && out_index < total_pixels;
+        if (core) begin
+          core_reset_effects();
+          image_status  = '0;
+          image_frames  = '0;
+          image_running = 0;
+          if (mid)
+            start_drain();
+        end
+        rise_at = clear_of_edges(fall_at + pulse_length(length_index));
+        #(rise_at - $realtime);
+        if (core)
+          rst_n = 1;
+        if (apb)
+          presetn = 1;
+      end
+    join
+
+    // The transfer that the pulse met
+    pulse_trials = pulse_trials + 1;
+    if (pulse_was_mid)
+      pulse_mid_trials = pulse_mid_trials + 1;
+    if (done_at_assert && apb_err)
+      fail($sformatf("%s: the transfer completed before the pulse but with apb_pslverr", what));
+    if (which == PULSE_CORE)
+      check_core_cut(what, write_last, previous);
+    if (apb_done && !write_last && apb_rdata !== (apb_err ? 32'h0 : previous))
+      fail($sformatf("%s: the read completed with %08x and apb_pslverr %b", what, apb_rdata, apb_err));
+    if (apb_done && !apb_err && write_last && !core)
+      shadow_write(target, written);
+
+    // The first access after the release, or right after a transfer that
+    // rst_n alone left running
+    first_cycle  = last_pclk_rise < rise_at;
+    follow_write = which != PULSE_APB || (write_last && done_at_assert);
+    follow_addr  = which == PULSE_APB && !write_last ? other : target;
+    min_edges    = crossing_floor + (which == PULSE_CORE ? 0 : 1);
+    pulse_access(follow_write, follow_addr, follow_write ? next_value : '0, 1, min_edges);
+    if (which == PULSE_CORE && first_cycle && !apb_err)
+      fail($sformatf("%s: access in the first pclk cycle after rst_n rose completed without apb_pslverr", what));
+    if (which == PULSE_APB && apb_err)
+      fail($sformatf("%s: access in the first pclk cycle after presetn rose completed with apb_pslverr", what));
+    if (follow_write && !apb_err)
+      shadow_write(target, next_value);
+    if (which == PULSE_APB && !write_last && apb_rdata !== other_value)
+      fail($sformatf("%s: read of %03x after the release gave %08x, expected %08x", what, other,
+                     apb_rdata, other_value));
+    if (which == PULSE_APB && write_last && !done_at_assert) begin
+      if (offset < 0 && apb_rdata !== previous)
+        fail($sformatf("%s: the write that presetn met before it started left %03x at %08x, not %08x",
+                       what, target, apb_rdata, previous));
+      if (apb_rdata !== previous && apb_rdata !== written)
+        fail($sformatf("%s: the write cut by presetn left %03x at %08x, neither %08x nor %08x", what,
+                       target, apb_rdata, previous, written));
+      if (apb_rdata === written)
+        pulse_cut_taken = pulse_cut_taken + 1;
+      else
+        pulse_cut_dropped = pulse_cut_dropped + 1;
+      shadow[target[11:2]] = apb_rdata;
+    end
+    if (irq_grace > 3 + IRQ_RISE_EDGES)
+      irq_grace = 3 + IRQ_RISE_EDGES;
+
+    // A repeated write shows in the target, a taken acknowledge in the
+    // reads. Every register is read after the last cycle of each length, and
+    // after each pulse that cuts a frame.
+    if (core)
+      add_op(OP_BRIDGE, ADDR_BRIDGE, '0);
+    add_op(OP_READ, target, shadow[target[11:2]]);
+    add_op(OP_READ, other, shadow[other[11:2]]);
+    if (offset == crossing_floor || (core && mid))
+      add_image_ops();
+    run_ops(what);
+  endtask
+
+  // Every length in every cycle of the transfer while idle, and for presetn
+  // also while a frame runs. The lengths under one pclk cycle, which no pclk
+  // edge may see, then come again in every cycle with the other access.
+  // Resets that cut the frame restart it for each pulse, so they take eight
+  // lengths, from under one clk cycle to the minimum.
+  localparam int SHORT_LENGTHS = 5;
+  localparam int CUT_LENGTHS   = 8;
+  localparam int CUT_LENGTH_INDEX [CUT_LENGTHS] = '{0, 1, 3, 4, 5, 7, 10, 11};
+
+  function automatic int plan_size(input pulse_kind_t which, input bit mid);
+    return mid && which != PULSE_APB ? CUT_LENGTHS : (PULSE_LENGTHS + SHORT_LENGTHS) * (crossing_floor + 2);
+  endfunction
+
+  // The last access turns between a write and a read, and the completed
+  // crossing transfers since the last reset between an even and an odd
+  // number, so that every length and every cycle meets all four
+  task automatic plan_entry(input int index, input bit full, output int length_index, output int offset,
+                            output bit write_last, output bit odd);
+    int cycles;
+    int turn;
+    cycles = crossing_floor + 2;
+    if (full) begin
+      length_index = index / cycles % PULSE_LENGTHS;
+      offset       = index % cycles - 1;
+      turn         = length_index + offset + 1 + (index >= PULSE_LENGTHS * cycles ? 1 : 0);
+      write_last   = turn % 2 == 0;
+      odd          = turn / 2 % 2 == 1;
+    end else begin
+      length_index = CUT_LENGTH_INDEX[index];
+      offset       = index % cycles - 1;
+      write_last   = index % 3 != 2;
+      odd          = index / 2 % 2 == 1;
+    end
+  endtask
+
+  // Hook of a pass: the frame runs while the trials use it
+  task automatic pulse_window(output bit cut);
+    pulse_window_open = 1;
+    wait (!pulse_window_open);
+    cut = pulse_kind != PULSE_APB;
+  endtask
+
+  task automatic pulse_passes(input pulse_kind_t which);
+    bit cut;
+    pulse_passes_busy = 1;
+    while (!pulse_passes_stop) begin
+      if (which == PULSE_APB)
+        reset_both_idle();
+      run_pass(cut);
+      if (which != PULSE_APB && !cut)
+        fail("the reset pulse in mid-traffic did not happen");
+    end
+    pulse_passes_busy = 0;
+  endtask
+
+  // Idle trials, then trials in the frames of passes that run alongside.
+  // A pulse of rst_n cuts its frame. presetn pulses go on while the sink is
+  // slowed down, to the last tenth of the frame.
+  task automatic pulse_runs(input pulse_kind_t which);
+    int length_index;
+    int offset;
+    bit write_last;
+    bit odd;
+    int index;
+    int point;
+    int ready_floor;
+    bit sin_gaps;
+
+    ready_floor = ready_percent;
+    sin_gaps    = sin_random;
+
+    // Shortest uninterrupted crossing transfer, one edge of synchronizer
+    // phase below the shortest seen
+    measure_transfer(ADDR_TRACK_ORIGIN);
+    crossing_floor = apb_transfer_edges;
+    for (int i = 0; i < 8; i++) begin
+      measure_transfer(TARGETS[i]);
+      if (apb_transfer_edges < crossing_floor)
+        crossing_floor = apb_transfer_edges;
+    end
+    image_status  = which == PULSE_APB ? expected_status | 32'h2 : '0;
+    image_frames  = which == PULSE_APB ? 32'(frames) : '0;
+    image_running = 0;
+    irq_watch     = 1;
+    for (int mid = 0; mid < 2; mid++) begin
+      index = 0;
+      if (mid == 1) begin
+        irq_watch         = 0;
+        pulse_mid         = 1;
+        pulse_passes_stop = 0;
+        if (which != PULSE_APB) begin
+          cut_kind   = CUT_PULSE;
+          sin_random = 0;
+        end
+        fork
+          pulse_passes(which);
+        join_none
+        wait (pulse_passes_busy);
+      end
+      while (index < plan_size(which, mid == 1)) begin
+        if (mid == 1) begin
+          wait (pulse_window_open);
+          if (which == PULSE_APB) begin
+            ready_percent     = 2;
+            ready_ceiling     = 6;
+            ready_percent_now = 2;
+          end
+          start_gyro_replay();
+          point = which == PULSE_APB ? 0 : total_beats * (30 + random_below(40)) / 100;
+          while (out_index == 0 || in_index < point)
+            @(posedge clk);
+          image_running = which == PULSE_APB;
+          irq_watch     = 1;
+        end
+        do begin
+          plan_entry(index, which == PULSE_APB || mid == 0, length_index, offset, write_last, odd);
+          pulse_trial(which, length_index, offset, write_last, odd, mid == 1);
+          if (mid == 0 || pulse_was_mid)
+            index = index + 1;
+          else if (which != PULSE_APB)
+            fail($sformatf("%s pulse %0d came while no frame ran", pulse_name(which), index));
+        end while (mid == 1 && which == PULSE_APB && index < plan_size(which, 1) &&
+                   out_index < total_pixels * 9 / 10);
+        if (mid == 1) begin
+          irq_watch         = 0;
+          image_running     = 0;
+          ready_percent     = ready_floor;
+          ready_ceiling     = 100;
+          ready_percent_now = ready_floor;
+          stop_gyro_replay();
+          if (index >= plan_size(which, 1))
+            pulse_passes_stop = 1;
+          pulse_window_open = 0;
+        end
+      end
+    end
+    wait (!pulse_passes_busy);
+    irq_watch     = 0;
+    pulse_mid     = 0;
+    cut_kind      = CUT_NONE;
+    sin_random    = sin_gaps;
+
+    $display("%s pulses: %0d trials, %0d of them in mid-traffic, %0d lengths in %0d cycles of crossing transfers of %0d to %0d edges",
+             pulse_name(which), pulse_trials, pulse_mid_trials, PULSE_LENGTHS, crossing_floor + 2,
+             pulse_edges_min, pulse_edges_max);
+    $display("%s pulses: %0d accesses counted at the clk side, each from one transfer (%0d completed, %0d cut writes taken), %0d cut writes dropped, %0d refused with apb_pslverr, %0d to ID and BRIDGE",
+             pulse_name(which), pulse_crossing + pulse_cut_taken, pulse_crossing, pulse_cut_taken,
+             pulse_cut_dropped, pulse_refused, pulse_local);
+  endtask
+
+  // The sweep runs in a process of its own, because the simulator builds a
+  // task into every place that calls it
+  initial
+    forever begin
+      wait (pulse_request);
+      pulse_runs(pulse_kind);
+      pulse_request = 0;
+    end
+
+  task automatic sweep_pulses(input pulse_kind_t which);
+    pulse_kind    = which;
+    pulse_request = 1;
+    wait (!pulse_request);
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -1927,9 +2849,16 @@ module hdr_engine_tb;
         apb_end_checks();
       end
       "reset_core": begin
+        set_traffic(0, 100, 0, 100);
+        port_reset_trial();
         set_traffic(1, 80, 1, 60);
+        track_preloaded = 1;
+        run_pass(cut);
+        track_preloaded = 0;
+        core_reset_read_sweep();
         core_reset_trials();
         core_reset_held();
+        sweep_pulses(PULSE_CORE);
         cut_kind = CUT_CORE;
         run_pass(cut);
         if (!cut)
@@ -1941,10 +2870,12 @@ module hdr_engine_tb;
         set_traffic(1, 80, 1, 60);
         run_pass(cut);
         apb_reset_with_irq();
+        sweep_pulses(PULSE_APB);
       end
       "reset_both": begin
         set_traffic(1, 80, 1, 60);
         both_reset_trials();
+        sweep_pulses(PULSE_BOTH);
         cut_kind = CUT_BOTH_CORE_FIRST;
         run_pass(cut);
         if (!cut)
