@@ -205,12 +205,12 @@ findings, including those that started the change.
      - fixed
      - ``rst_n`` falls 300 ps after a ``clk`` edge at which ``gyro_ready`` and ``sin_ready`` are high with their valids. Both outputs are registers, so the record and the beat are transferred at the next edge, where ``pose_unit`` clears ``ready_q``: the record is lost and the beat dropped. ``presetn`` falling while ``apb_pready`` is high lets the transfer complete in the same way.
      - ``sin_ready``, ``gyro_ready``, ``mout_valid`` and the debug strobes are gated by ``core_rst``, and ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` by ``apb_reset``, from the assertion (specification, section 2.2; interface datasheet, sections 5.1 and 5.2).
-     - Bench reset runs: each reset falls in a cycle in which a handshake output and its partner are high, and nothing may be transferred at the next edge. Fails on the previous RTL (run 12's record).
+     - Bench run ``reset_core``: ``rst_n`` falls 300 ps after an edge at which ``gyro_ready``, ``sin_ready`` and ``mout_valid`` are high with their partners, and the record must be taken again after the reset. Bench run ``reset_apb``: ``presetn`` falls 1.1 ns after the edge that raised ``apb_pready``. Every run checks the handshake outputs at each fall and at every edge of a reset. Both fail on the previous RTL (run 12's record).
    * - A2
      - fixed
      - A read of a ``clk`` register has its acknowledge through the synchronizer, and ``rst_n`` falls a few tens of picoseconds before the ``pclk`` edge at which ``apb_pready`` rises. ``apb_pslverr`` and the 32 ``apb_prdata`` flip-flops each sample the raw ``core_reset_p``, so the transfer can end with ``apb_pslverr`` = 0 and part of the data cleared.
      - The error is taken from ``core_held``, which is registered. A transfer whose ``apb_pready`` rises at the first ``pclk`` edge after the fall ends normally (interface datasheet, section 5.1).
-     - Bench run ``reset_core``: the fall of ``rst_n`` swept across a crossing read. ``make formal``, reset-pulse proof, property ``in_flight``: proven, and the previous form of the error fails it.
+     - Bench run ``reset_core``: the fall of ``rst_n`` swept in 0.25 ns steps across a crossing read, and 20 and 35 ps before each ``pclk`` edge, each outcome judged from the ports (fails on the previous RTL). ``make formal``, reset-pulse proof, property ``in_flight``: proven, and the previous form of the error fails it.
    * - A3
      - fixed
      - The SLVT share of the final database was printed by ``make final-checks`` but never compared with the specification's 28%, so any share passed.
@@ -229,8 +229,8 @@ findings, including those that started the change.
    * - A6
      - open
      - The handshake outputs fall a propagation delay after the pin: through the synchronizer's asynchronous clear, the ``core_rst`` or ``apb_reset`` tree and the gate. A fall that comes less than that delay and the port's output delay before an edge can still be seen as high by the partner at that edge.
-     - The datasheet states the window (sections 5.1 and 5.2). The path from the pin through the clear arc is not timed by the constraints.
-     - None.
+     - The datasheet states the window (sections 5.1 and 5.2), with the delay measured in run 12. The path from the pin through the clear arc is not timed by the constraints or by sign-off. A fall 626 ps before an edge is inside the window of ``gyro_ready`` (369 ps delay and 465 ps output delay).
+     - Timing session with the synchronizers' clear arcs enabled on run 12's database (run 12's record): 305 to 415 ps from ``rst_n``, 245 to 337 ps from ``presetn`` at SS.
    * - A7
      - fixed
      - The specification listed four synchronizers and only the interrupt and reset crossings.

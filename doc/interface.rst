@@ -458,8 +458,9 @@ its synchronizer after ``rst_n`` rises:
 
 The sources are not reset, so a beat or record that is offered when
 ``rst_n`` falls is offered again after the reset. The handshake outputs
-follow the pin through the synchronizer's asynchronous clear and one gate,
-so a fall that comes less than that delay and the port's output delay
+follow the pin through the synchronizer's asynchronous clear, the reset's
+buffer tree and one gate, 305 to 415 ps at SS (run 12, extracted), so a
+fall that comes less than that delay and the port's output delay
 (integration datasheet, section 4) before a ``clk`` edge can count as
 before or after that edge.
 
@@ -496,9 +497,10 @@ first ``pclk`` cycle after ``rst_n`` rises therefore completes with
 ``apb_irq`` are 0 from the fall of ``presetn`` until the two cycles of the
 ``pclk`` domain's synchronizer after ``presetn`` rises have passed, and no
 access starts in that time. No transfer completes at a ``pclk`` edge
-after the fall. As in 5.1, a fall that comes less than the gate's delay
-and the output delay before a ``pclk`` edge can count as before or after
-that edge. Both ends of the crossing are cleared, so no half request
+after the fall. As in 5.1, the outputs follow the pin after a delay,
+245 to 337 ps at SS (run 12, extracted, ``apb_prdata`` at bit 0 only), and
+a fall that comes less than that delay and the output delay before a
+``pclk`` edge can count as before or after that edge. Both ends of the crossing are cleared, so no half request
 is left. A write that was in flight when ``presetn`` fell has either taken
 effect in full or not at all. The ``clk`` domain keeps running: frames,
 registers and tables are not affected by ``presetn``.

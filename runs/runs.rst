@@ -42,6 +42,9 @@ trial  detailed placement   -380.0  -40.43      -8.5      not run    not run   9
 10     detailed route       +11.5   0.00        -1.7      n/a        0         105,104  run10_signoff.rst
 10     ECO round            +10.9   0.00        +3.2      n/a        0         105,162  run10_signoff.rst
 11     functional ECO       +11.1   0.00        +4.2      n/a        0         105,186  run11_eco.rst
+12     global route         +0.2    0.00        met       0          not run   n/a      run12_signoff.rst
+12     detailed route       +5.3    0.00        +0.9      n/a        0         n/a      run12_signoff.rst
+12     ECO round            +4.2    0.00        -11.4     n/a        0         104,347  run12_signoff.rst
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 
 Run 1 used the first integrated RTL with ``WT_ENTRIES`` = 64. Run 2 used
@@ -98,3 +101,12 @@ ECO round (``run11_eco.rst``). Its row is sign-off's with
 ``signoff/hdr_engine_eco.toml`` on the ECO's result; the flow's final
 report, which now reads its parasitics per corner, read the same setup
 (+11.07 ps) and hold (+4.17 ps).
+
+Run 12 is a new layout of release 1.2 (the reset hold in the RTL, the
+handshake outputs gated from the fall of their reset, the register read's
+error from ``core_held``): one ``make signoff`` call from a clean clone
+of commit 7d5dba2 (``run12_signoff.rst``). Its flow reached 0 overflow,
+0 routing violations and setup +5.34 ps before the ECO round; sign-off
+on the ECO round's result read setup +4.2 ps and hold -13.0 ps at SS,
+-10.2 ps at TT and -11.4 ps at FF (``signoff_run12.txt``), so the run
+is not signed off.
