@@ -15,41 +15,39 @@ The SoC holds four copies, one per camera. The ports, registers and reset
 behaviour are given in the interface datasheet, and the clocking,
 floorplan and budgets in the specification.
 
-Every figure below names the run it comes from. Run 10 is the release
-run of release 1.0: one ``make signoff`` call from a clean checkout, on
-the frozen outline of section 2 and the grid of section 8. Its database
-after the ECO round ended SIGNOFF PASS, with 28 checks passed and 6 not
-applicable, so the block is signed off on that database. Run 10 repeated
-run 9's build exactly, and every figure of run 9 that was compared
-(sign-off's recorded figures, the clock, scan and view figures) is the
-same in run 10.
+Every figure below names the run it comes from. This datasheet describes
+release 1.2 (commit f9642a8), and run 13 is its build: one
+``make signoff`` call from a clean checkout of that commit with an empty
+work folder. It built the block from synthesis to GDS on the frozen
+outline of section 2 and the grid of section 8, ran the ECO round, and
+signed off the result. Sign-off ended SIGNOFF PASS with 28 checks passed
+and 6 not applicable, and the project's scan, four-state, floorplan and
+withdrawn-shape checks passed in the same call, so release 1.2 is signed
+off on run 13's database.
 
-Release 1.1 is a functional ECO of release 1.0's database (interface
-datasheet, section 5.4). Run 11 made it on run 10's database and signed it
-off, but not yet as one ``make signoff`` call, so release 1.1 is not
-signed off. Its figures differ from run 10's only as the following table
-gives, and every other figure below holds for both releases.
+Release 1.2 holds the reset hold of the register crossing in its RTL. The
+crossings of the hold are constrained in the block's own SDC, which every
+mode reads, so a top reads the mode's SDC as delivered and needs no
+further constraint file.
 
-=============================  ==================  ==================
-Figure                         Run 10 (1.0)        Run 11 (1.1)
-=============================  ==================  ==================
-Setup slack, SS                +10.9 ps            +11.1 ps
-Hold slack, FF                 +3.2 ps             +4.2 ps
-Chain 7 (``pclk``)             117 flip-flops      119 flip-flops
-Flip-flops on chains           17,236              17,238
-VSS static drop                1.821%              1.824%
-Constraints of the mode        mode file           mode file and
-                                                   reset-hold crossings
-=============================  ==================  ==================
+Release 1.0 (commit d3ffa73) remains signed off on its own database,
+built by run 10. Release 1.1 is not signed off and is replaced by
+release 1.2. The following table compares the two signed-off releases on
+their headline figures.
 
-A top that integrates release 1.1 reads the mode's SDC as delivered, which
-holds the crossings of the reset hold
-(``eco/constraints/hdr_engine_reset_hold.sdc``) after the mode's own
-constraints.
+=============================  ===================  ===================
+Figure                         Release 1.0, run 10  Release 1.2, run 13
+=============================  ===================  ===================
+Setup slack, SS                +10.9 ps             +7.1 ps
+Hold slack, FF                 +3.2 ps              +1.4 ps
+Chain 7 (``pclk``)             117 flip-flops       119 flip-flops
+Flip-flops on chains           17,236               17,238
+VSS static drop                1.821%               1.340%
+=============================  ===================  ===================
 
 The views are built by ``make views`` from the final database of a work
 folder (section 12), and each view is read back by the tool that uses it.
-Release 1.1's are built by ``make eco-views``.
+Release 1.2's views were built from run 13's database after the ECO round.
 
 2. Outline and keep-out
 =======================
@@ -58,7 +56,8 @@ The block is the 3:2 box W x H with its top-right quarter removed. The
 remaining L leaves the notch (x > W/2, y > H/2) to the tone mapper. The
 outline was fixed at RTL freeze from run 7's routed area without fill
 (32,814.4 um2) at 52% utilization over the L, and snapped to the row and
-site grid. The following table gives its sizes, with the origin at the
+site grid. Run 13 fills 52.45% of the L (``make final-checks``). The
+following table gives the outline's sizes, with the origin at the
 south-west corner.
 
 ==============================  ==========================================
@@ -88,10 +87,9 @@ keep-out:
   whole notch.
 
 The edges that carry pins (west, south and the notch floor) must stay
-reachable on M4 and M5 from outside the L. The M9 supply straps have
-ended 9 nm beyond the south and north edges in the flow's floorplans, and
-the top keeps that margin clear. The read-back of each run's LEF prints
-the figure.
+reachable on M4 and M5 from outside the L. The M9 supply straps end
+9 nm beyond the south and north edges (run 13's LEF read-back), and the
+top keeps that margin clear.
 
 3. Pins
 =======
@@ -101,8 +99,7 @@ The block has 310 signal pins. Each is 0.288 um deep from its edge and
 (0.096 um) apart. Within each group the pins are spread evenly over the
 span given, and a pin whose place lies on a supply strap moves to the
 next free track, so the LEF holds each pin's exact place. The following
-table lists the pins by side and layer, from the pin placement of the
-flow and the RTL top ports.
+table lists the pins by side and layer, from run 13's pin placement.
 
 ===========  =====  ====================================  =====  ====================
 Side         Layer  Pins                                  Count  Span (um)
@@ -126,12 +123,12 @@ No signal pin lies on the north edge, the east edge or the notch wall.
 4. Port timing budgets
 ======================
 
-The block is signed off against the port budgets of the following
-table in ``func``. Each delay counts from the mean clock arrival at the
-block's registers, not from the clock pin, and the ready signal of each
-interface takes the budget of its data. The input delay is the time that
-the sender may take after that edge, and the output delay the time that
-the receiver needs before the next one.
+The block is signed off against the port budgets of the following table in
+``func`` (run 13's sign-off constraints). Each delay counts from the mean
+clock arrival at the block's registers, not from the clock pin, and the
+ready signal of each interface takes the budget of its data. The input
+delay is the time that the sender may take after that edge, and the output
+delay the time that the receiver needs before the next one.
 
 ==========================  ========  ===========  ============
 Interface                   Clock     Input delay  Output delay
@@ -167,27 +164,31 @@ and are the figures to use for top-level timing.
 ``pclk`` in the APB group further east. Each clock has one tree, built
 from its pin, with the clock gates and the thirteen SRAM clock pins as
 sinks of the register tree. The following table gives the insertion
-delay from the pin to every register and SRAM clock pin, with extracted
-parasitics, from the project's clock report on run 10 after the ECO round.
+delay from the pin to the sinks of each tree, with extracted parasitics,
+from the project's clock report on run 13's database after the ECO round.
+Each range and skew covers every sink of the row.
 
-========  ======  =====================================  ==========
-Clock     Corner  Insertion delay                        Skew
-========  ======  =====================================  ==========
-``clk``   SS      357.4 to 437.2 ps, 17,124 registers    79.8 ps
-``clk``   FF      200.7 to 255.6 ps                      54.9 ps
-``pclk``  SS      81.1 to 82.8 ps, 123 registers         1.7 ps
-``pclk``  FF      45.1 to 46.8 ps                        1.7 ps
-========  ======  =====================================  ==========
+========  ======  ========================================  ==================  ========
+Clock     Corner  Sinks                                     Insertion delay     Skew
+========  ======  ========================================  ==================  ========
+``clk``   SS      17,126 registers and 13 SRAM clock pins   336.8 to 451.6 ps   114.8 ps
+``clk``   FF      17,126 registers and 13 SRAM clock pins   196.5 to 273.9 ps   77.4 ps
+``pclk``  SS      127 registers                             88.0 to 92.1 ps     4.1 ps
+``pclk``  FF      127 registers                             48.8 to 52.8 ps     4.0 ps
+========  ======  ========================================  ==================  ========
 
-The registers on port paths see a narrower spread. Their arrivals lie
-within 29.4 ps of the mean at every corner (run 10 sign-off, limit
-46.3 ps). The slowest clock pin edge at TT is 39.1 ps against the 60 ps
-limit (run 10 sign-off). The thirteen SRAM clock pins arrive 382.0 to
-424.2 ps at SS and 223.2 to 248.6 ps at FF, and each lies within -12.8
-to +21.5 ps of the mean of the registers that launch into it at FF
-(run 10, ``make final-checks``). The Liberty models give the
-insertion delay as minimum and maximum clock tree paths at each corner,
-for the top's clock tree to balance against.
+The earliest ``clk`` sink at SS is an SRAM clock pin, and the registers
+alone arrive 344.3 to 451.6 ps. The registers on port paths see a
+narrower spread. In run 13's sign-off their arrivals lie within 20.9 ps
+of the mean at SS, 16.0 ps at TT and 13.7 ps at FF on ``clk``, against
+46.3 ps (5% of the period), and within 2.1 ps on ``pclk``. The slowest
+clock pin edge at TT is 32.4 ps against the 60 ps limit (run 13
+sign-off). The thirteen SRAM clock pins arrive 336.8 to 404.4 ps at SS
+and 199.1 to 241.7 ps at FF, and each lies within -5.7 to +22.8 ps of the
+mean of the registers that launch into it at FF (run 13,
+``make final-checks``). The Liberty models give the insertion delay as
+minimum and maximum clock tree paths at each corner, for the top's clock
+tree to balance against.
 
 6. Resets
 =========
@@ -198,9 +199,10 @@ domain that uses them. Both ends of the register crossing are cleared by
 either reset. The handshake outputs of each domain (``sin_ready``,
 ``gyro_ready``, ``mout_valid`` and the debug strobes for ``rst_n``;
 ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``apb_irq`` for
-``presetn``) are gated low from the fall of the pin. The following table gives the minimum assertion of each
-reset, which covers the slower synchronizer and the longest pipeline
-that the reset must clear (specification, section 2.2).
+``presetn``) are gated low from the fall of the pin. The following table
+gives the minimum assertion of each reset, which covers the slower
+synchronizer and the longest pipeline that the reset must clear
+(specification, section 2.2).
 
 =============  =========================================  ================
 Reset          Minimum low time                           At 926 ps / 5 ns
@@ -226,13 +228,13 @@ assert and release the resets at any time.
 
 The block has full scan in eight chains, stitched by location and
 reordered by clock-tree leaf. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The following table gives the chains of run 10.
+``scan_out[i]``. The following table gives the chains of run 13.
 
 =======  ========  ==================================================
 Chains   Clock     Length
 =======  ========  ==================================================
 0 to 6   ``clk``   2,445 or 2,446 flip-flops (four chains of 2,446)
-7        ``pclk``  117 flip-flops
+7        ``pclk``  119 flip-flops
 =======  ========  ==================================================
 
 The flip-flops on the chains are SDFH cells, whose scan path runs
@@ -242,21 +244,28 @@ inverted. The chain order is delivered with the views (section 12).
 Shift is mode ``shift``: ``scan_en`` = 1, which selects every scan input
 and opens every clock gate, with ``clk`` and ``pclk`` at 10 ns (100 MHz).
 ``scan_en`` changes only between shift and capture, at least ten ``clk``
-and two ``pclk`` periods ahead of the next active edge. The reset
-synchronizers and the other synchronizers' first stages are not on the
-chains; the three synchronizer first stages that are scan cells are left
-off them, so 17,236 of run 10's scan flip-flops are on chains. At-speed
-capture is timed in ``func``. In run 10's sign-off shift setup and hold
-are met at every corner, and the project's scan shift simulation passes
-all eight chains of run 10's final netlist (``make scan``).
+and two ``pclk`` periods ahead of the next active edge. At-speed capture
+is timed in ``func``.
+
+The reset synchronizers are not scan cells and are not on the chains.
+The first stages of the other five synchronizers are scan cells and are
+left off the chains: the request and acknowledge synchronizers of the
+register crossing, the interrupt synchronizer and the two synchronizers
+of the reset hold. Of run 13's 17,243 scan flip-flops, 17,238 are
+therefore on chains.
+
+In run 13's sign-off, shift setup is met at every corner with at least
+4.43 ns of slack, and shift hold with +11.1 ps at SS, +5.1 ps at TT and
++1.4 ps at FF. The project's scan shift simulation passes all eight
+chains of run 13's final netlist (``make scan``).
 
 8. Supplies and power
 =====================
 
 The block has one supply pair, VDD and VSS (0.63, 0.70 and 0.77 V at SS,
 TT and FF), and no level shifting. The following table gives the grid as
-the flow lays it now. Each VDD strap has its VSS strap beside it, and
-each pair repeats at the pitch.
+run 13 laid it. Each VDD strap has its VSS strap beside it, and each pair
+repeats at the pitch.
 
 ========  ==========  ===============  ===========  ==========================
 Layer     Direction   Width            Pitch        Use
@@ -275,33 +284,32 @@ M5, M8    per macro   0.12 and 0.4 um  2.16 and     macro grids joining the
 
 The VDD and VSS straps of a pair are 0.4 um apart. The M9 offset is
 chosen from the row ends so that no rail ends far from a stack of its
-own net, so the strap positions are those of each run's LEF. The M9
+own net, so the strap positions are those of the delivered LEF. The M9
 straps run from the south edge to the north edge, or to the notch floor
 under the notch. The LEF gives every VDD and VSS shape on M8 and M9 as a
 pin shape, among them the stacks' M8 pads under the straps, and the top
 feeds the block at the M9 straps. Their pitch of 10.8 um is kept so that
 a top-level mesh of the same pitch continues over the block.
 
-Power at TT on the sustained workload is 120.8 mW (run 10 sign-off).
+Power at TT on the sustained workload is 120.6 mW (run 13 sign-off).
 
 9. Static IR drop
 =================
 
-The block's static drop at TT on the workload, with every M9 pin taken
-as an ideal source, is 0.946% on VDD (6.6 mV) and 1.821% on VSS
-(12.7 mV), against 2% per rail (run 10 sign-off). The VSS figure leaves
-0.18 points of the block's share.
-The 2% is the block's own share. The drops of the levels of a hierarchy
-add, so the drop from the SoC's bumps to the block's M9 pins belongs to
-the top level, which must budget it separately and keep the sum within
-the SoC's limit.
+The block's static drop at TT on the workload, with every M9 pin taken as
+an ideal source, is 0.910% on VDD (6.4 mV) and 1.340% on VSS (9.4 mV),
+against 2% per rail (run 13 sign-off). The VSS figure leaves 0.66 points
+of the block's share. The 2% is the block's own share. The drops of the
+levels of a hierarchy add, so the drop from the SoC's bumps to the block's
+M9 pins belongs to the top level, which must budget it separately and keep
+the sum within the SoC's limit.
 
 10. Macros
 ==========
 
 The block contains the macros of the following table. The 256x256 shape
 that the memory release withdrew is absent from the macro list, the
-netlists, the database and the GDS (run 10, ``make withdrawn-check``).
+netlists, the database and the GDS (run 13, ``make withdrawn-check``).
 
 ==================  =====  ===============  =========================================
 Macro               Count  Size             Instances
@@ -383,16 +391,18 @@ hold margin from its early analysis.
 
 OpenSTA's ``write_timing_model`` has no early analysis, and each of its
 clock-to-output arcs holds the latest arrival of its edge. The earliest
-arrival at an output comes sooner on the same path, because the early
-analysis takes the low end of each pin's capacitance range in the kit's
-Liberty, in the clock tree as well as on the data path. The early model
-is therefore derived from the late one. In the same session, the
-earliest and latest arrival of each edge at every output are measured
-without loads or derates, as ``write_timing_model`` times the block, and
-each clock-to-output table of the late model is moved by their
-difference. Output transitions are kept from the late model. At the
-outputs, the early and late transitions differ by at most 0.67 ps at SS,
-0.36 ps at TT and 0.24 ps at FF.
+arrival at an output comes sooner, because the early analysis takes the
+low end of each pin's capacitance range in the kit's Liberty, in the clock
+tree as well as on the data path. At an output gated by its domain's reset
+(section 6), the latest and earliest arrival can also come from different
+registers, the reset synchronizer and the output register. The early model
+is therefore derived from the late one. In the same session, the earliest
+and latest arrival of each edge at every output are measured without loads
+or derates, as ``write_timing_model`` times the block, and each
+clock-to-output table of the late model is moved by their difference.
+Output transitions are kept from the late model. At the outputs, the early
+and late transitions differ by at most 1.30 ps at SS, 0.58 ps at TT and
+0.52 ps at FF (run 13's views).
 
 Before the views are accepted, both models of each corner are timed in
 OpenSTA against the netlist with its SPEF at the same corner, with every
@@ -401,19 +411,21 @@ hold slack of every input must agree within 1 ps in both models, and so
 must the latest arrival at every output in the late model and the
 earliest arrival in the early model. The two sides see the same paths
 with the same parasitics, so they differ only by the Liberty file's
-rounding, while a model of the wrong corner is off by tens to hundreds
-of ps, and a late model taken for the early one by up to 24.6 ps.
+rounding. On run 13's views a model of the wrong corner is off by 97.9
+to 268.9 ps, and a late model taken for the early one by up to
+177.9 ps.
 
-The following table gives the earliest arrival at ``sin_ready`` from the
-clock pin in the netlist and in each model, on views built from run 10's
-database after the ECO round. ``sin_ready`` is the output at which the
-late model is furthest from the netlist's earliest arrival. Over all 99
-timed outputs, the early models agree with the netlist within 0.001 ps.
+The following table gives the earliest arrival at ``apb_prdata[19]``
+from the ``pclk`` pin in the netlist and in each model, on views built
+from run 13's database after the ECO round. ``apb_prdata[19]`` is the
+output at which the late model is furthest from the netlist's earliest
+arrival, at every corner. Over all 99 timed outputs, the early models
+agree with the netlist within 0.001 ps.
 
 ======  ============  ============  =============
 Corner  Netlist       Late model    Early model
 ======  ============  ============  =============
-SS      555.42 ps     580.05 ps     555.42 ps
-TT      411.67 ps     428.41 ps     411.67 ps
-FF      325.18 ps     337.89 ps     325.18 ps
+SS      174.68 ps     352.56 ps     174.68 ps
+TT      124.67 ps     250.96 ps     124.67 ps
+FF      95.76 ps      192.95 ps     95.76 ps
 ======  ============  ============  =============

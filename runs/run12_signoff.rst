@@ -222,8 +222,10 @@ The ``clocks`` failure is ``u_stripe_writer.in_valid``, clocked at
 Every hold miss is a register of ``u_warp_gen_1.g_slot[2]``, loaded from
 ``u_warp_gen_1.held_du`` or ``held_dv`` through one inverter. The
 capture clock passes ``eco_clkbuf_217248``, the buffer that the ECO round
-put in front of the slot's clock gate because its clock pin slew was
-92 ps with no leaf of matching arrival within reach:
+put in front of the slot's clock gate because that gate's clock pin slew
+was 51.4 ps at SS (the round's threshold was 50 ps) with no leaf of
+matching arrival within reach. (The 92 ps pin was another gate's,
+``u_strip_buffer_2.u_lane_gate``, which got ``eco_clkbuf_117247``.)
 
 .. code-block:: text
 
@@ -237,15 +239,18 @@ put in front of the slot's clock gate because its clock pin slew was
    required (8 ps uncertainty, 2.9 ps hold time)                  0.4497
    slack                                                         -0.0130
 
-The round's own report read hold +5.03 ps after its repair, on parasitics
-estimated from global routing, before it routed the whole block again;
-the extracted database misses by 13.0 ps. The round repairs hold with a
-5 ps margin (``ECO_HOLD_MARGIN``), which the reroute's change in wire
-load on these short paths exceeded. The fix that follows is a hold
-repair on this routed database with its extracted parasitics, as a
-scripted ECO stage, or a larger margin for registers behind a clock pin
-that the round has buffered; either needs the whole-block reroute of
-about 75 minutes and was not started in this session.
+The round's own report read hold +5.03 ps after its repair, and the
+extracted database misses by 13.0 ps. The round timed the existing nets
+with the parasitics extracted from run 12's routed wires, and its new
+nets with none (its log: "EST-0027 no estimated parasitics. Using wire
+load models", and the kit has no wire load model). Timed again on run
+12's routed database after the run, with the round's first steps
+repeated, the new buffer's output read 322.0 ps in the round against
+337.1 ps signed off, and the slot's register 418.7 ps against 438.8 ps:
+the new net had no wire load, and the buffer's input was reached at no
+wire delay (295.4 ps signed off, 288.3 ps in the round). The round's
+hold margin (``ECO_HOLD_MARGIN``, 5 ps) could not cover 20 ps. Run 13's
+record gives the change to the round.
 
 6. Before and after
 ===================

@@ -45,6 +45,8 @@ trial  detailed placement   -380.0  -40.43      -8.5      not run    not run   9
 12     global route         +0.2    0.00        met       0          not run   n/a      run12_signoff.rst
 12     detailed route       +5.3    0.00        +0.9      n/a        0         n/a      run12_signoff.rst
 12     ECO round            +4.2    0.00        -11.4     n/a        0         104,347  run12_signoff.rst
+13     detailed route       +5.3    0.00        +0.9      n/a        0         n/a      run13_signoff.rst
+13     ECO round            +7.1    0.00        +1.4      n/a        0         104,427  run13_signoff.rst
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 
 Run 1 used the first integrated RTL with ``WT_ENTRIES`` = 64. Run 2 used
@@ -110,3 +112,10 @@ of commit 7d5dba2 (``run12_signoff.rst``). Its flow reached 0 overflow,
 on the ECO round's result read setup +4.2 ps and hold -13.0 ps at SS,
 -10.2 ps at TT and -11.4 ps at FF (``signoff_run12.txt``), so the run
 is not signed off.
+
+Run 13 is release 1.2 again, with the ECO round of commit f9642a8: one
+``make signoff`` call from a clean clone of f9642a8
+(``run13_signoff.rst``). Every stage before the ECO round gave the same
+databases as run 12, so its detailed-route row repeats run 12's. Sign-off
+on the ECO round's result read setup +7.1 ps at SS and hold +1.4 ps at
+FF, SIGNOFF PASS (``signoff_run13.txt``).

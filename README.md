@@ -11,7 +11,7 @@ banks (in place of the withdrawn 256x256 shape) and one fakeram7_128x64
 pose track, on an L-shaped floorplan whose top-right quarter is left to the
 tone mapper.
 
-![Routed layout of release 1.2, run 12 after its ECO round](runs/run12_final_routing.png)
+![Routed layout of release 1.2, run 13 after its ECO round](runs/run13_final_routing.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the old-to-new bank map is `doc/bank_map.rst`, the
@@ -20,55 +20,51 @@ integration is `doc/integration.rst`.
 
 ## Status
 
-Release 1.0 is **signed off** (run 10, below). Release 1.2 carries
-release 1.1's reset hold in its RTL and adds three corrections: the
-handshake outputs are gated from the fall of their reset, the register
-read decides its error from one registered value, and the SLVT limit is
-checked (interface datasheet, sections 5.1, 5.2 and 5.4). It is a new
-layout, not an ECO. Release 1.2 is **not signed off**: run 12, one
-`make signoff FLOW_THREADS=10` call from a clean clone of commit 7d5dba2,
-built the block from synthesis to its ECO round's result, and the sign-off
-run failed `slack` on hold, by up to 13.0 ps on 61 endpoints of one clock
-gate's registers, and `clocks` on one port register's arrival, 50.3 ps
-from the mean against 46.3 ps (`signoff/pending`,
-`runs/run12_signoff.rst`). The other 26 checks passed, and so did the
-project's own checks in the same call.
+Release 1.2 is **signed off** by run 13 (`runs/run13_signoff.rst`): one
+`make signoff FLOW_THREADS=10` call from a clean clone of commit
+**f9642a8**, with an empty work folder, built the block from synthesis to
+its ECO round's result, the sign-off run ended SIGNOFF PASS (28 checks
+passed, 6 not applicable), and the project's own checks in the same call
+passed (`make signoff: every step passed`). Release 1.2 carries release
+1.1's reset hold in its RTL and adds three corrections: the handshake
+outputs are gated from the fall of their reset, the register read decides
+its error from one registered value, and the SLVT limit is checked
+(interface datasheet, sections 5.1, 5.2 and 5.4). It is a new layout, not
+an ECO.
 
-Figures below come from run 12 (`runs/signoff_run12.txt`,
-`runs/make_signoff_run12_tail.txt`) unless a source says otherwise. The
-landing commit differs from 7d5dba2 only in files that the build does
-not read (`README.md`, `doc/design_review.rst`, `doc/interface.rst`, `runs/`) and in
-`signoff/pending`, which lists the two misses.
+Figures below come from run 13 (`runs/signoff_run13.txt`,
+`runs/make_signoff_run13_tail.txt`) unless a source says otherwise. The
+landing commit differs from f9642a8 only in files that the build does not
+read (`README.md`, `doc/integration.rst`, `runs/`).
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | +4.2 ps | run 12 sign-off | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | -13.0 ps at SS (8 endpoints), -10.2 ps at TT (21), -11.4 ps at FF (61), func and shift, all into `u_warp_gen_1.g_slot[2]` | run 12 sign-off | **missed**, pending |
-| Clock pin slew at TT | <= 60 ps | 31.9 ps worst | run 12 sign-off | met |
-| Slew, capacitance, fanout | Liberty (320 ps) | no violation | run 12 sign-off (`electrical`) | met |
-| Port registers' clock arrival | within 5% of the period of the mean | 50.3 ps at SS for `u_stripe_writer.in_valid` (limit 46.3 ps); 38.3 ps at TT, 30.9 ps at FF; `pclk` 2.1 ps (limit 250 ps) | run 12 sign-off | **missed** at SS, pending |
-| Sample latency | <= 6 cycles | 6 cycles, every alignment | run 12 sign-off (bench `align`) | met |
-| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | run 12 sign-off (bench `workload`) | met |
-| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 1.008e+07 | run 12 sign-off (goal `frame_cycles`) | met |
-| Die area (frozen outline) | 83,720 to 84,560 um2 | 83,912.6 um2 (354.78 x 236.52 um) | run 12 sign-off (`placement`) | met |
-| SLVT share of cells | <= 28% | 5.8% of 104,347 standard cells | run 12 (`make final-checks`, which fails above 28%) | met |
-| Static IR drop per rail | <= 2% | VDD 0.884% (6.2 mV), VSS 1.322% (9.3 mV); 120.6 mW at TT on the workload | run 12 sign-off | met |
-| fakeram7_256x256 anywhere | none | absent from macro list, netlists, DEF, database and GDS | run 12 (`make withdrawn-check`) | met |
-| Utilization over the L | 52% (within 3 points) | 52.44% of 62,934 um2 | run 12 (`make final-checks`) | met |
-| Synthesized cells | 50,000 planned, 100,000 locked bound | 96,657 | run 12 sign-off (`size`) | within bound |
-| Clock insertion and skew, all registers and SRAM clock pins (extracted) | reported | SS 336.0 to 454.1 ps, skew 118.1 ps; FF 192.3 to 276.1 ps, skew 83.9 ps; SRAMs up to +26.3 ps from their launching registers at FF (strip buffer 2 bank 2) | run 12 (`make final-checks`) | reported |
-| Detailed routing | no violation | 0 | run 12 sign-off | met |
-| LVS | clean | pass (no device extraction in the kit; metal traced to pins) | run 12 sign-off | met |
-| DRC | no violation beyond a stock block's classes | 0 (the deck ran on 173 of 864 windows) | run 12 sign-off | met on the windows run |
-| Scan shift, every chain of the final netlist | pass | 8 chains pass (seven of 2,445 or 2,446 flip-flops on `clk`, one of 119 on `pclk`); a broken copy fails on chains 2 and 5 | run 12 (`make scan`) | met |
-| Four-state run from reset | no control output unknown | none unknown (3,302 `clk` and 609 `pclk` edges) | run 12 (`make xcheck`) | met |
-| Line and branch coverage | >= 90% | 99.49% and 98.98%, no exclusion | run 12 sign-off | met |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 100%; the survivor is proved equivalent by `make formal` | run 12 sign-off | met |
+| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | +7.1 ps | run 13 sign-off | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +11.1 ps at SS, +5.1 ps at TT, +1.4 ps at FF, func and shift | run 13 sign-off | met |
+| Clock pin slew at TT | <= 60 ps | 32.4 ps worst | run 13 sign-off | met |
+| Slew, capacitance, fanout | Liberty (320 ps) | no violation | run 13 sign-off (`electrical`) | met |
+| Port registers' clock arrival | within 5% of the period of the mean | 20.9 ps at SS, 16.0 ps at TT, 13.7 ps at FF (limit 46.3 ps); `pclk` 2.1 ps (limit 250 ps) | run 13 sign-off | met |
+| Sample latency | <= 6 cycles | 6 cycles, every alignment | run 13 sign-off (bench `align`) | met |
+| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | run 13 sign-off (bench `workload`) | met |
+| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 1.008e+07 | run 13 sign-off (goal `frame_cycles`) | met |
+| Die area (frozen outline) | 83,720 to 84,560 um2 | 83,912.6 um2 (354.78 x 236.52 um) | run 13 sign-off (`placement`) | met |
+| SLVT share of cells | <= 28% | 5.8% of 104,427 standard cells | run 13 (`make final-checks`, which fails above 28%) | met |
+| Static IR drop per rail | <= 2% | VDD 0.910% (6.4 mV), VSS 1.340% (9.4 mV); 120.6 mW at TT on the workload | run 13 sign-off | met |
+| fakeram7_256x256 anywhere | none | absent from macro list, netlists, DEF, database and GDS | run 13 (`make withdrawn-check`) | met |
+| Utilization over the L | 52% (within 3 points) | 52.45% of 62,934 um2 | run 13 (`make final-checks`) | met |
+| Synthesized cells | 50,000 planned, 100,000 locked bound | 96,657 | run 13 sign-off (`size`) | within bound |
+| Clock insertion and skew, all registers and SRAM clock pins (extracted) | reported | SS 336.8 to 451.6 ps, skew 114.8 ps; FF 196.5 to 273.9 ps, skew 77.4 ps; SRAMs up to +22.8 ps from their launching registers at FF (strip buffer 2 bank 2) | run 13 (`make final-checks`) | reported |
+| Detailed routing | no violation | 0 | run 13 sign-off | met |
+| LVS | clean | pass (no device extraction in the kit; metal traced to pins) | run 13 sign-off | met |
+| DRC | no violation beyond a stock block's classes | 0 (the deck ran on 173 of 864 windows) | run 13 sign-off | met on the windows run |
+| Scan shift, every chain of the final netlist | pass | 8 chains pass (seven of 2,445 or 2,446 flip-flops on `clk`, one of 119 on `pclk`); a broken copy fails on chains 2 and 5 | run 13 (`make scan`) | met |
+| Four-state run from reset | no control output unknown | none unknown (3,302 `clk` and 609 `pclk` edges) | run 13 (`make xcheck`) | met |
+| Line and branch coverage | >= 90% | 99.49% and 98.98%, no exclusion | run 13 sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 100%; the survivor is proved equivalent by `make formal` | run 13 sign-off | met |
 
 ## Closed and open
 
-Closed in release 1.2's RTL, tests and documents, and laid out in run 12
-(which is not signed off):
+Closed in release 1.2, laid out and signed off in run 13:
 - No port accepts a transfer while the logic behind it is in reset.
   `sin_ready`, `gyro_ready`, `mout_valid` and the debug strobes are gated
   by `core_rst`, and `apb_pready`, `apb_pslverr`, `apb_prdata` and
@@ -91,22 +87,18 @@ Closed in release 1.2's RTL, tests and documents, and laid out in run 12
 - Release 1.1's reset hold (a reset pulse of any length that reaches
   every synchronizer of its pin repeats no register access) is part of the
   RTL and laid out in the same run.
+- The ECO round times a clock buffer that it adds with its net's wire
+  capacitance and repairs hold into the registers below it with a margin
+  that grows with the wire's length, acts on a clock pin only above 55 ps
+  at SS, and moves the repeater chain of a late port register one level
+  up its tree (`flow/scripts/eco.tcl`). These close run 12's hold and
+  port-register misses (`runs/run12_signoff.rst`, `runs/run13_signoff.rst`).
 - Datasheet corrections: track-write deadline, gyro axes and sign, BUSY
   between frames, the reset cases, DEBUG.SEL changes, the interrupt after
   an IRQ_ENABLE write, the clamp flags' timing and the edge at which ID
   and BRIDGE are read.
 
 Open:
-- Sign-off of release 1.2. Run 12 misses hold on the registers of
-  `u_warp_gen_1.g_slot[2]`: the ECO round buffered the clock pin of that
-  slot's clock gate, which clocks its registers about 97 ps after their
-  launching registers at SS, and the round's hold repair met +5.03 ps on
-  estimated parasitics before its whole-block reroute. It also misses the
-  port-register arrival at SS on `u_stripe_writer.in_valid` (50.3 ps from
-  the mean). A hold repair on the routed database with its extracted
-  parasitics, as a scripted ECO stage, and a fix of that register's
-  arrival are next, then one `make signoff` call from a clean checkout;
-  `signoff run --release` and `make views` follow on that build.
 - A pulse at the limit of the synchronizer cells' minimum reset pulse width
   that reaches one synchronizer of its pin and not another can still
   repeat an access (review findings E4 and E5). `make formal` lists it as
@@ -114,18 +106,24 @@ Open:
   it.
 - The handshake outputs fall a propagation delay after the reset pin
   (finding A6): 305 to 415 ps from `rst_n` and 245 to 337 ps from
-  `presetn` at SS in run 12, measured with the synchronizers' clear arcs
+  `presetn` at SS in run 12 (not measured again on run 13), measured with the synchronizers' clear arcs
   enabled in a separate timing session (`runs/run12_signoff.rst`). A fall
   that comes less than that delay and the port's output delay before an edge can still be seen as high there;
   the datasheet states this window. The path through the synchronizers'
   asynchronous clear is not timed by the constraints or by sign-off.
 
 Noticed and left as they are:
-- The integration datasheet's timing, clock and IR figures are release
-  1.0's (run 10), because release 1.2's views were not built.
-- Setup at SS is met by 4.2 ps.
+- Hold at FF is met by 1.4 ps, on a scan shift path between two gated
+  groups of `u_warp_gen_2`, and setup at SS by 7.1 ps. The ECO round's
+  hold repair reached +5.05 ps before its reroute.
+- The ECO round's wire capacitance (0.15 fF per um) and hold margin per
+  um (0.3 ps) for a new clock buffer come from the two buffers of run 12's
+  round alone.
 - The DRC deck ran on a random 173 of 864 windows, as sign-off draws them; the rest
   were not run.
+- Sign-off's RTL-to-netlist comparison rests on 20,000 random cycles for
+  2 of its 54,702 compare points (`u_pose_unit.return_pc[3]` and `[5]`),
+  and compares with `scan_en` = 0 only.
 - The `clk` end of the register crossing takes the asynchronously
   asserted `apb_reset_c` as a synchronous reset while `clk` runs (finding
   A4). Each lasting effect is decided by one flip-flop with a full cycle
@@ -157,25 +155,36 @@ integration datasheet is `doc/integration.rst`.
 
 | Item | Where it is, or what builds it | Run |
 |---|---|---|
-| GDS | `build/views/hdr_engine.gds`, the flow's merged `6_final.gds`, by `make views` | release 1.0, run 10 (built and read back); not built for run 12 |
-| Abstract (LEF) | `build/views/hdr_engine.lef`, by `make views` | release 1.0, run 10 (built and read back); not built for run 12 |
-| Netlist | `build/views/hdr_engine.v` (logical) and `build/views/hdr_engine_lvs.v` (physical cells and supplies), by `make views` | release 1.0, run 10 (built and read back); not built for run 12 |
-| SDC | `build/views/hdr_engine_func.sdc` and `hdr_engine_shift.sdc`, written from `flow/constraints/` by `make views` | release 1.0, run 10 (built and read back); not built for run 12 |
-| Extracted timing: SPEF | `build/views/hdr_engine_{SS,TT,FF}.spef`, extracted from the routed database by `make views` | release 1.0, run 10 (built and read back); not built for run 12 |
-| Extracted timing: Liberty, setup | `build/views/hdr_engine_{SS,TT,FF}.lib`, `func` mode, one session a corner, checked against the netlist and SPEF to 1 ps by `make views` | release 1.0, run 10 (built and read back); not built for run 12 |
-| Extracted timing: Liberty, hold | `build/views/hdr_engine_{SS,TT,FF}_early.lib`, the late model with each clock-to-output table at the netlist's earliest arrival, checked the same way | release 1.0, run 10 (built and read back); not built for run 12 |
-| Scan chain order | `build/views/scan_chains.txt`, by `make views` | release 1.0, run 10 (built and read back); not built for run 12 |
-| Macro-placement script | `flow/scripts/macro_place.tcl` (committed) | runs 1 to 12 |
+| GDS | `build/views/hdr_engine.gds`, the flow's merged `6_final.gds`, by `make views` | release 1.2, run 13 (built and read back) |
+| Abstract (LEF) | `build/views/hdr_engine.lef`, by `make views` | release 1.2, run 13 (built and read back) |
+| Netlist | `build/views/hdr_engine.v` (logical) and `build/views/hdr_engine_lvs.v` (physical cells and supplies), by `make views` | release 1.2, run 13 (built and read back) |
+| SDC | `build/views/hdr_engine_func.sdc` and `hdr_engine_shift.sdc`, written from `flow/constraints/` by `make views` | release 1.2, run 13 (built and read back) |
+| Extracted timing: SPEF | `build/views/hdr_engine_{SS,TT,FF}.spef`, extracted from the routed database by `make views` | release 1.2, run 13 (built and read back) |
+| Extracted timing: Liberty, setup | `build/views/hdr_engine_{SS,TT,FF}.lib`, `func` mode, one session a corner, checked against the netlist and SPEF to 1 ps by `make views` | release 1.2, run 13 (built and read back) |
+| Extracted timing: Liberty, hold | `build/views/hdr_engine_{SS,TT,FF}_early.lib`, the late model with each clock-to-output table at the netlist's earliest arrival, checked the same way | release 1.2, run 13 (built and read back) |
+| Scan chain order | `build/views/scan_chains.txt`, by `make views` | release 1.2, run 13 (built and read back) |
+| Macro-placement script | `flow/scripts/macro_place.tcl` (committed) | runs 1 to 13 |
 | Old-to-new bank map | `doc/bank_map.rst` (committed, one page) | design document, no run |
 
 ## Release 1.2
 
-Release 1.2 is commit **7d5dba2**, built by run 12
-(`runs/run12_signoff.rst`): one `make signoff FLOW_THREADS=10` from a
-clean clone of 7d5dba2 with an empty work folder. It is **not signed
-off**: the sign-off run failed `slack` on hold (above), so `make signoff`
-failed, and `signoff run --release` and `make views` were not run on this
-build. The hold miss is open in `signoff/pending`.
+Release 1.2 is commit **f9642a8**, and its run is **run 13**
+(`runs/run13_signoff.rst`):
+
+- `make signoff FLOW_THREADS=10` from a clean clone of f9642a8, with an
+  empty work folder: every step passed, SIGNOFF PASS with 28 checks
+  passed and 6 N/A (`runs/signoff_run13.txt`,
+  `runs/make_signoff_run13_tail.txt`), in about 3 hours 36 minutes.
+- `signoff run signoff/hdr_engine.toml -D work=build/eco -j 8 --release`
+  on the same build: SIGNOFF PASS, 29 checks passed and 5 N/A, with `record` passing 22 of 22 items against `runs/signoff.csv` (`runs/signoff_run13_release.txt`).
+- `make views VIEWS_WORK=build/eco FLOW_THREADS=3` on the same build:
+  every view built and read back, the late and early Liberty models
+  within 0.001 ps of the netlist with its SPEF at SS, TT and FF.
+
+Run 12 (`runs/run12_signoff.rst`) built the same RTL from commit 7d5dba2
+with the previous ECO round and failed sign-off on hold and on one port
+register's clock arrival. Every stage of run 13 before the ECO round
+gave the same databases as run 12.
 
 What changed between release 1.0 and release 1.2:
 - RTL: the reset hold of release 1.1 (each end of the register crossing
@@ -187,6 +196,8 @@ What changed between release 1.0 and release 1.2:
   bounds and crossings.
 - Flow checks: the SLVT limit in `make final-checks`.
 - Datasheet: sections 1.3, 1.6, 2.1, 2.2, 3.2, 5.1, 5.2 and 5.4.
+- Flow: the ECO round's handling of the clock buffers it adds and of
+  late port registers (`flow/scripts/eco.tcl`).
 - Hand-off (from release 1.1's work): early Liberty models for hold, and
   the flow's final report reads its parasitics per corner.
 
@@ -218,7 +229,7 @@ Release 1.0 is commit **d3ffa73**, and its run is **run 10**
   the netlist with its SPEF at SS, TT and FF.
 
 Release 1.0's database is rebuilt by `make signoff` at d3ffa73 itself;
-release 1.2 changes its RTL. The README of d3ffa73 describes the state
+release 1.2 changes its RTL and ECO round. The README of d3ffa73 describes the state
 before its release run.
 
 Run 9 (`runs/run9_signoff.rst`) was the first build of the same flow; its
@@ -243,8 +254,8 @@ in the requirements was served, so none stands in for another.
 | `make formal` | Equivalence proofs of the two surviving mutants, each with a non-equivalent mutant or copy that must fail, and the reset-pulse proof of the register crossing (proven, with two rejected forms that must fail and its known open case listed), about 6 minutes |
 | `make place` | Synthesis, floorplan and placement in `build/hdr_engine` |
 | `make cts`, `make route`, `make final` | Clock tree, routing, and fill, final report and GDS (with the withdrawn-shape check on every view) |
-| `make eco` | One ECO round on `FLOW_WORK`'s routed database into `ECO_WORK`: extraction in its own session, slow clock pins moved or buffered, setup then hold repair, legalisation of the new cells only, new guides for the changed nets and a detailed route of the whole block from its guides, final report and GDS (needs about 36 GB). A round that changes nothing passes the routed database on unchanged |
-| `make signoff` | The sign-off run from a clean checkout: empties `FLOW_WORK` and `ECO_WORK`, builds to the GDS (`make final`), runs the ECO round (`make eco`), then `make signoff-run`, `make scan`, `make xcheck`, `make final-checks` and `make withdrawn-check` on the ECO round's result. Every check runs even when one fails, and the target fails at the end with the list of failed steps. `FLOW_THREADS` (default 6) sets the thread count. About four and a half hours at 10 threads (run 12), and about 37 GB |
+| `make eco` | One ECO round on `FLOW_WORK`'s routed database into `ECO_WORK`: extraction in its own session, clock pins above 55 ps of slew at SS moved or buffered (a new buffer's net timed with its wire capacitance, and hold into its registers repaired with a margin per um of wire), the repeater chain of a port register clocked more than 40 ps after its clock's mean hung one level up, setup then hold repair, legalisation of the new cells only, new guides for the changed nets and a detailed route of the whole block from its guides, final report and GDS (needs about 36 GB). A round that changes nothing passes the routed database on unchanged |
+| `make signoff` | The sign-off run from a clean checkout: empties `FLOW_WORK` and `ECO_WORK`, builds to the GDS (`make final`), runs the ECO round (`make eco`), then `make signoff-run`, `make scan`, `make xcheck`, `make final-checks` and `make withdrawn-check` on the ECO round's result. Every check runs even when one fails, and the target fails at the end with the list of failed steps. `FLOW_THREADS` (default 6) sets the thread count. About three and a half hours at 10 threads (run 13), and about 37 GB |
 | `make signoff-run` | The sign-off command on `ECO_WORK`'s result, in both modes in one call, into `build/signoff/full` (`SIGNOFF_OUT`), with its figures written to `runs/signoff.csv`; it fails unless the verdict is SIGNOFF PASS |
 | `make views` | The hand-off views (GDS, LEF, late and early Liberty per corner, netlists, SPEF per corner, SDC per mode) from `VIEWS_WORK`'s routed database (default `build/eco`) into `build/views`, each read back, and both Liberty models checked against the netlist with its SPEF to 1 ps |
 | `make grid-drop` | The flow's own drop analysis of a database's supply grid, as laid or laid again by the current `pdn.tcl`, for grid comparisons |
