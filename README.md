@@ -81,9 +81,9 @@ Closed in release 1.2, laid out and signed off in run 13:
   after the fall (datasheet, section 5.1). The bench sweeps the fall
   across a read, and the reset-pulse proof's `in_flight` property fails on
   the previous form of the error.
-- The SLVT limit is checked: `make final-checks` (and `make report-placed`)
-  fail above the specification's 28%, shown on a database moved wholly
-  to SLVT (`make flow-tests`).
+- The SLVT limit is checked: `make final-checks` fails above the
+  specification's 28%, shown on a database moved wholly to SLVT
+  (`make flow-tests`).
 - Release 1.1's reset hold (a reset pulse of any length that reaches
   every synchronizer of its pin repeats no register access) is part of the
   RTL and laid out in the same run.
