@@ -38,7 +38,7 @@ specification, and the test or run that covers it. Bench runs are those of
      - serious
      - Lanes need rows 1000 to 1020 and 1012 to 1032; row 1032 takes a slot still held, and the block deadlocks.
      - The shared window is limited to 28 rows, lanes are clamped into it with RING_CLAMP, and a row is written only into a free slot (specification, sections 4.4 and 6.2).
-     - Bench run ``ring``: different rotations per exposure, checks the output against the model, RING_CLAMP and completion.
+     - Bench run ``ring``: different rotations per exposure, checks the output against the model, RING_CLAMP and completion. Bench run ``align``: the output is held inside row 3 while the source offers every beat, the writer must stop before the stripe's last row and take no more than rows 0 to ``win_lo`` + 31 and its staged beats (``win_lo`` bounded from the debug port), and every pixel is compared with the model. A writer that ignores the limit fails this run.
    * - R4
      - serious
      - At row 2159 with a 4-row shift the window needs row 2165; stripes 0 and 19 read margin columns outside the image.

@@ -739,10 +739,11 @@ into tests/cases/. The self-checking testbench is written from this
 specification and the interface datasheet, observes only ports, and
 compares every output pixel with the model. The ``dbg_*`` port gives the
 latency at every bank alignment: ``c[2:0]`` 0 to 7, ``c[3]``, ``s[1]`` and
-the ring wrap. The runs cover the sustained workload, alignment, random
-backpressure on both sides, gyro and pose, APB and crossings, each reset
-alone and together in mid-traffic and in each cycle of a crossing
-transfer, image edges and clamps, and table loads.
+the ring wrap. The runs cover the sustained workload, alignment, the
+writer held at the ring limit by a stopped output, random backpressure on
+both sides, gyro and pose, APB and crossings, each reset alone and
+together in mid-traffic and in each cycle of a crossing transfer, image
+edges and clamps, and table loads.
 
 9.1 Test cases
 --------------

@@ -45,6 +45,14 @@ module hdr_engine_tb;
   localparam int  TOGGLE_RUN_CYCLES = 32;
   localparam int  HOLD_CHECK_CYCLES = 3000;
 
+  localparam int  ROW_BEATS         = 192;
+  localparam int  RING_ROWS         = 32;
+  localparam int  WINDOW_ROW_SPAN   = 2;
+  localparam int  STAGED_BEATS      = 14;
+  localparam int  RING_STALL_PIXEL  = 3 * ROW_PIXELS + 64;
+  localparam int  RING_STOP_CYCLES  = 1000;
+  localparam int  RING_STALL_LIMIT  = 20000;
+
   // ==========================================================================
   // Register map
   // ==========================================================================
@@ -272,6 +280,12 @@ module hdr_engine_tb;
   int          toggle_run        = 0;
   int          toggle_longest    = 0;
   logic        ready_last        = 0;
+
+  // Ring limit stall, with the least top row shown for the row being issued
+  bit          ring_stall        = 0;
+  int          refused_run       = 0;
+  int          issue_row         = -1;
+  int          issue_top_bound   = 0;
 
   // Short exposure passed through unchanged
   bit          passthrough       = 0;
@@ -616,6 +630,8 @@ module hdr_engine_tb;
     int latency;
     int lane;
     bit unseen;
+    int top_reach;
+    int top_bound;
 
     cycle = cycle + 1;
     moved = 0;
@@ -691,6 +707,10 @@ module hdr_engine_tb;
           in_index = in_index + 1;
         moved = 1;
       end
+      if (ring_stall && sin_valid && !sin_ready)
+        refused_run = refused_run + 1;
+      else
+        refused_run = 0;
 
       // Output pixels
       if (hold_pending && !(mout_valid && mout_data == hold_data && mout_first == hold_first))
@@ -772,6 +792,17 @@ module hdr_engine_tb;
         dbg_queue[(dbg_head + dbg_count) % DEBUG_QUEUE] = cycle;
         dbg_count  = dbg_count + 1;
         dbg_coords = dbg_coords + 1;
+
+        // The top row lies at least two rows under the last row written, and
+        // no row is written before its beats are taken, so the shown slot is
+        // unwrapped to the highest row that can hold it
+        top_reach = in_index / ROW_BEATS - 1 - WINDOW_ROW_SPAN;
+        top_bound = top_reach - ((top_reach - int'(dbg_coord_slot)) % RING_ROWS + RING_ROWS) % RING_ROWS;
+        if (int'((dbg_coords - 1) / ROW_POSITIONS) != issue_row) begin
+          issue_row       = int'((dbg_coords - 1) / ROW_POSITIONS);
+          issue_top_bound = top_bound;
+        end else if (top_bound < issue_top_bound)
+          issue_top_bound = top_bound;
         if (dbg_sel_known && dbg_sel < 3) begin
           lane = dbg_sel;
           cover_col[lane][dbg_coord_col[2:0]] = 1;
@@ -827,7 +858,7 @@ module hdr_engine_tb;
       sin_data       <= sin_mem[drain_index];
       sin_first      <= frame_first_beat(drain_index);
       sin_from_drain <= 1;
-    end else if (in_index < total_beats && random_below(100) < sin_percent_now) begin
+    end else if (in_index < total_beats && (ring_stall || random_below(100) < sin_percent_now)) begin
       sin_valid      <= 1;
       sin_data       <= sin_mem[in_index];
       sin_first      <= frame_first_beat(in_index);
@@ -841,6 +872,8 @@ module hdr_engine_tb;
   // cycles: random, toggling every cycle, a stall of 64 to 400 cycles, or
   // single-cycle stalls.
   function automatic bit next_ready();
+    if (ring_stall)
+      return 0;
     if (!ready_patterns)
       return random_below(100) < ready_percent_now;
     if (cycle < stall_until)
@@ -1587,6 +1620,7 @@ module hdr_engine_tb;
   endtask
 
   task automatic align_last_frame();
+    ring_limit_stall();
     while (out_index < total_pixels / 3)
       @(posedge clk);
     select_lane(1);
@@ -1621,6 +1655,66 @@ module hdr_engine_tb;
     $display("sample latency %0d to %0d cycles over %0d pairs, ring wrap seen in lanes %b%b%b",
              latency_min, latency_max, dbg_pairs, cover_wrap[2], cover_wrap[1], cover_wrap[0]);
     $display("FIGURE sample_latency_cycles %0d", latency_max);
+  endtask
+
+  // ==========================================================================
+  // Ring limit
+  // ==========================================================================
+
+  // A few rows into the stripe the sink stops and the source offers every
+  // beat, until the writer has refused beats for RING_STOP_CYCLES.
+  //
+  // The lowest row still needed is not seen at the ports. With the reader
+  // stopped inside a row it is that row's win_lo, under which no window top
+  // row of the row lies, so the least top row shown bounds it from above.
+  // Beyond row win_lo + 31 the writer holds at most two staged groups, a beat
+  // waiting for its pair and the input register.
+  task automatic ring_limit_stall();
+    longint started;
+    longint held;
+    int     beats_before;
+    int     stripe_beats;
+    int     beat_limit;
+    int     issued;
+    bit     stopped;
+
+    while (out_index < RING_STALL_PIXEL)
+      @(posedge clk);
+    if (out_index / ROW_PIXELS != RING_STALL_PIXEL / ROW_PIXELS)
+      fail($sformatf("ring limit stall came at pixel %0d, past row %0d", out_index, RING_STALL_PIXEL / ROW_PIXELS));
+    if (!dbg_sel_known || dbg_sel == 3)
+      fail("ring limit stall with no lane shown at the debug port");
+
+    // Hold the output
+    ring_stall   = 1;
+    started      = cycle;
+    beats_before = in_index;
+    stripe_beats = first_rows * ROW_BEATS;
+    stopped      = 0;
+    while (!stopped && in_index < stripe_beats && cycle - started < RING_STALL_LIMIT) begin
+      @(posedge clk);
+      stopped = refused_run >= RING_STOP_CYCLES;
+    end
+    held       = cycle - started;
+    ring_stall = 0;
+
+    // Figures and checks
+    issued     = int'(dbg_coords);
+    beat_limit = (issue_top_bound + RING_ROWS) * ROW_BEATS + STAGED_BEATS;
+    $display("ring limit: output held %0d cycles at pixel %0d, reader at position %0d of row %0d, lowest row still needed %0d or below; %0d beats taken in the stall, input at row %0d beat %0d (%0d beats, at most %0d), then %0d cycles refused",
+             held, out_index, issued % ROW_POSITIONS, issued / ROW_POSITIONS, issue_top_bound,
+             in_index - beats_before, (in_index - 1) / ROW_BEATS, (in_index - 1) % ROW_BEATS, in_index,
+             beat_limit, refused_run);
+    if (issued % ROW_POSITIONS == 0 || issued / ROW_POSITIONS != issue_row)
+      fail($sformatf("ring limit stall: the reader stopped after %0d positions, at a row boundary", issued));
+    if (in_index >= stripe_beats)
+      fail($sformatf("ring limit: the writer took all %0d beats of the stripe while the output was held at row %0d",
+                     stripe_beats, out_index / ROW_PIXELS));
+    else if (!stopped)
+      fail($sformatf("ring limit: the writer neither stopped nor finished the stripe in %0d cycles", held));
+    if (in_index > beat_limit)
+      fail($sformatf("ring limit: %0d beats taken with row %0d or below still needed, above %0d for a ring of %0d rows",
+                     in_index, issue_top_bound, beat_limit, RING_ROWS));
   endtask
 
   // ==========================================================================
