@@ -47,6 +47,8 @@ trial  detailed placement   -380.0  -40.43      -8.5      not run    not run   9
 12     ECO round            +4.2    0.00        -11.4     n/a        0         104,347  run12_signoff.rst
 13     detailed route       +5.3    0.00        +0.9      n/a        0         n/a      run13_signoff.rst
 13     ECO round            +7.1    0.00        +1.4      n/a        0         104,427  run13_signoff.rst
+14     detailed route       +5.3    0.00        +0.9      n/a        0         n/a      run14_signoff.rst
+14     ECO round            +7.1    0.00        +1.4      n/a        0         104,427  run14_signoff.rst
 =====  ===================  ======  ==========  ========  =========  ========  =======  ==================
 
 Run 1 used the first integrated RTL with ``WT_ENTRIES`` = 64. Run 2 used
@@ -119,3 +121,9 @@ Run 13 is release 1.2 again, with the ECO round of commit f9642a8: one
 databases as run 12, so its detailed-route row repeats run 12's. Sign-off
 on the ECO round's result read setup +7.1 ps at SS and hold +1.4 ps at
 FF, SIGNOFF PASS (``signoff_run13.txt``).
+
+Run 14 built release 1.2 again, by one ``make signoff`` call from a
+clean clone of commit 8fd8c2a, whose RTL, constraints and flow are
+f9642a8's, and signed it off with the bench of commit 8db047b
+(``run14_signoff.rst``). Every figure equals run 13's, and sign-off on
+the ECO round's result read SIGNOFF PASS (``signoff_run14.txt``).

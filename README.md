@@ -11,7 +11,7 @@ banks (in place of the withdrawn 256x256 shape) and one fakeram7_128x64
 pose track, on an L-shaped floorplan whose top-right quarter is left to the
 tone mapper.
 
-![Routed layout of release 1.2, run 13 after its ECO round](runs/run13_final_routing.png)
+![Routed layout of release 1.2 after its ECO round, run 13 (run 14 gave the same image)](runs/run13_final_routing.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, the old-to-new bank map is `doc/bank_map.rst`, the
@@ -32,37 +32,55 @@ its error from one registered value, and the SLVT limit is checked
 (interface datasheet, sections 5.1, 5.2 and 5.4). It is a new layout, not
 an ECO.
 
-Figures below come from run 13 (`runs/signoff_run13.txt`,
-`runs/make_signoff_run13_tail.txt`) unless a source says otherwise. The
-landing commit differs from f9642a8 only in files that the build does not
-read (`README.md`, `doc/integration.rst`, `runs/`).
+The current bench is signed off on the same layout by run 14
+(`runs/run14_signoff.rst`). One `make signoff FLOW_THREADS=10` call from a
+clean clone of commit 8fd8c2a (release 1.2's RTL, constraints and flow)
+built the block again, and every step passed. The sign-off run on that
+build from commit **8db047b**, whose bench run `align` also brings the
+writer to the strip buffer's ring limit, ended SIGNOFF PASS (28 checks
+passed, 6 not applicable). Every figure of run 14 equals run 13's.
+
+Figures below come from run 14 (`runs/signoff_run14.txt`,
+`runs/make_signoff_run14_tail.txt`) unless a source says otherwise. The
+landing commit differs from f9642a8 in the bench (`tb/hdr_engine_tb.sv`),
+the documents (`README.md`, `doc/`) and `runs/`. The RTL, constraints,
+flow and sign-off configuration are f9642a8's.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | +7.1 ps | run 13 sign-off | met |
-| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +11.1 ps at SS, +5.1 ps at TT, +1.4 ps at FF, func and shift | run 13 sign-off | met |
-| Clock pin slew at TT | <= 60 ps | 32.4 ps worst | run 13 sign-off | met |
-| Slew, capacitance, fanout | Liberty (320 ps) | no violation | run 13 sign-off (`electrical`) | met |
-| Port registers' clock arrival | within 5% of the period of the mean | 20.9 ps at SS, 16.0 ps at TT, 13.7 ps at FF (limit 46.3 ps); `pclk` 2.1 ps (limit 250 ps) | run 13 sign-off | met |
-| Sample latency | <= 6 cycles | 6 cycles, every alignment | run 13 sign-off (bench `align`) | met |
-| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | run 13 sign-off (bench `workload`) | met |
-| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 1.008e+07 | run 13 sign-off (goal `frame_cycles`) | met |
-| Die area (frozen outline) | 83,720 to 84,560 um2 | 83,912.6 um2 (354.78 x 236.52 um) | run 13 sign-off (`placement`) | met |
-| SLVT share of cells | <= 28% | 5.8% of 104,427 standard cells | run 13 (`make final-checks`, which fails above 28%) | met |
-| Static IR drop per rail | <= 2% | VDD 0.910% (6.4 mV), VSS 1.340% (9.4 mV); 120.6 mW at TT on the workload | run 13 sign-off | met |
-| fakeram7_256x256 anywhere | none | absent from macro list, netlists, DEF, database and GDS | run 13 (`make withdrawn-check`) | met |
-| Utilization over the L | 52% (within 3 points) | 52.45% of 62,934 um2 | run 13 (`make final-checks`) | met |
-| Synthesized cells | 50,000 planned, 100,000 locked bound | 96,657 | run 13 sign-off (`size`) | within bound |
-| Clock insertion and skew, all registers and SRAM clock pins (extracted) | reported | SS 336.8 to 451.6 ps, skew 114.8 ps; FF 196.5 to 273.9 ps, skew 77.4 ps; SRAMs up to +22.8 ps from their launching registers at FF (strip buffer 2 bank 2) | run 13 (`make final-checks`) | reported |
-| Detailed routing | no violation | 0 | run 13 sign-off | met |
-| LVS | clean | pass (no device extraction in the kit; metal traced to pins) | run 13 sign-off | met |
-| DRC | no violation beyond a stock block's classes | 0 (the deck ran on 173 of 864 windows) | run 13 sign-off | met on the windows run |
-| Scan shift, every chain of the final netlist | pass | 8 chains pass (seven of 2,445 or 2,446 flip-flops on `clk`, one of 119 on `pclk`); a broken copy fails on chains 2 and 5 | run 13 (`make scan`) | met |
-| Four-state run from reset | no control output unknown | none unknown (3,302 `clk` and 609 `pclk` edges) | run 13 (`make xcheck`) | met |
-| Line and branch coverage | >= 90% | 99.49% and 98.98%, no exclusion | run 13 sign-off | met |
-| Mutants | 85% of 30, 70% of 20 | 96.7% and 100%; the survivor is proved equivalent by `make formal` | run 13 sign-off | met |
+| Setup at SS, OCV, 28 ps uncertainty | WNS >= 0 | +7.1 ps | run 14 sign-off | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | WNS >= 0 | +11.1 ps at SS, +5.1 ps at TT, +1.4 ps at FF, func and shift | run 14 sign-off | met |
+| Clock pin slew at TT | <= 60 ps | 32.4 ps worst | run 14 sign-off | met |
+| Slew, capacitance, fanout | Liberty (320 ps) | no violation | run 14 sign-off (`electrical`) | met |
+| Port registers' clock arrival | within 5% of the period of the mean | 20.9 ps at SS, 16.0 ps at TT, 13.7 ps at FF (limit 46.3 ps); `pclk` 2.1 ps (limit 250 ps) | run 14 sign-off | met |
+| Sample latency | <= 6 cycles | 6 cycles, every alignment | run 14 sign-off (bench `align`) | met |
+| Cycles per output pixel, 64-row band | <= 1.9 | 1.213 (14,911 / 12,288) | run 14 sign-off (bench `workload`) | met |
+| Frame time, 20 stripes of 2160 rows | <= 16,000,000 cycles | 1.008e+07 | run 14 sign-off (goal `frame_cycles`) | met |
+| Die area (frozen outline) | 83,720 to 84,560 um2 | 83,912.6 um2 (354.78 x 236.52 um) | run 14 sign-off (`placement`) | met |
+| SLVT share of cells | <= 28% | 5.8% of 104,427 standard cells | run 14 (`make final-checks`, which fails above 28%) | met |
+| Static IR drop per rail | <= 2% | VDD 0.910% (6.4 mV), VSS 1.340% (9.4 mV); 120.6 mW at TT on the workload | run 14 sign-off | met |
+| fakeram7_256x256 anywhere | none | absent from macro list, netlists, DEF, database and GDS | run 14 (`make withdrawn-check`) | met |
+| Utilization over the L | 52% (within 3 points) | 52.45% of 62,934 um2 | run 14 (`make final-checks`) | met |
+| Synthesized cells | 50,000 planned, 100,000 locked bound | 96,657 | run 14 sign-off (`size`) | within bound |
+| Clock insertion and skew, all registers and SRAM clock pins (extracted) | reported | SS 336.8 to 451.6 ps, skew 114.8 ps; FF 196.5 to 273.9 ps, skew 77.4 ps; SRAMs up to +22.8 ps from their launching registers at FF (strip buffer 2 bank 2) | run 14 (`make final-checks`) | reported |
+| Detailed routing | no violation | 0 | run 14 sign-off | met |
+| LVS | clean | pass (no device extraction in the kit; metal traced to pins) | run 14 sign-off | met |
+| DRC | no violation beyond a stock block's classes | 0 (the deck ran on 173 of 864 windows) | run 14 sign-off | met on the windows run |
+| Scan shift, every chain of the final netlist | pass | 8 chains pass (seven of 2,445 or 2,446 flip-flops on `clk`, one of 119 on `pclk`); a broken copy fails on chains 2 and 5 | run 14 (`make scan`) | met |
+| Four-state run from reset | no control output unknown | none unknown (3,302 `clk` and 609 `pclk` edges) | run 14 (`make xcheck`) | met |
+| Line and branch coverage | >= 90% | 99.49% and 98.98%, no exclusion | run 14 sign-off | met |
+| Mutants | 85% of 30, 70% of 20 | 96.7% and 100%; the survivor is proved equivalent by `make formal` | run 14 sign-off | met |
 
 ## Closed and open
+
+Closed after release 1.2, on its layout, signed off in run 14:
+- The strip buffer's ring limit is tested. Bench run `align` holds
+  `mout_ready` low inside row 3 while the source offers every beat, until
+  the writer has refused beats for 1,000 cycles. The run fails when the
+  writer takes the whole stripe, never stops, or takes more than rows 0 to
+  `win_lo` + 31 and its staged beats (`win_lo` bounded from the debug
+  port). The writer stops at row 33 beat 11, against a limit of 6,350
+  beats. A copy of the RTL whose writer ignores the limit fails this run.
 
 Closed in release 1.2, laid out and signed off in run 13:
 - No port accepts a transfer while the logic behind it is in reset.
@@ -106,7 +124,7 @@ Open:
   it.
 - The handshake outputs fall a propagation delay after the reset pin
   (finding A6): 305 to 415 ps from `rst_n` and 245 to 337 ps from
-  `presetn` at SS in run 12 (not measured again on run 13), measured with the synchronizers' clear arcs
+  `presetn` at SS in run 12 (not measured again on runs 13 and 14), measured with the synchronizers' clear arcs
   enabled in a separate timing session (`runs/run12_signoff.rst`). A fall
   that comes less than that delay and the port's output delay before an edge can still be seen as high there;
   the datasheet states this window. The path through the synchronizers'
@@ -119,6 +137,10 @@ Noticed and left as they are:
 - The ECO round's wire capacitance (0.15 fF per um) and hold margin per
   um (0.3 ps) for a new clock buffer come from the two buffers of run 12's
   round alone.
+- The ring limit is driven once, inside row 3 of the `align` run's
+  single stripe, with the lowest needed row bounded from the debug port.
+  The limit at a later row, across the ring wrap or in a later stripe is
+  not driven.
 - The DRC deck ran on a random 173 of 864 windows, as sign-off draws them; the rest
   were not run.
 - Sign-off's RTL-to-netlist comparison rests on 20,000 random cycles for
@@ -180,6 +202,24 @@ Release 1.2 is commit **f9642a8**, and its run is **run 13**
 - `make views VIEWS_WORK=build/eco FLOW_THREADS=3` on the same build:
   every view built and read back, the late and early Liberty models
   within 0.001 ps of the netlist with its SPEF at SS, TT and FF.
+
+Run 14 (`runs/run14_signoff.rst`) built release 1.2 again and signed it
+off with the current bench:
+
+- `make signoff FLOW_THREADS=10` from a clean clone of 8fd8c2a, with an
+  empty work folder: every step passed, in about 3 hours 14 minutes
+  (`runs/make_signoff_run14_tail.txt`). Its sign-off run, with release
+  1.2's bench, ended SIGNOFF PASS with 27 checks passed; it ran with no
+  locked limits beside the clone, so `lock` was not applicable.
+- `make signoff-run FLOW_THREADS=10` on the same build from a clone of
+  8db047b: SIGNOFF PASS with 28 checks passed and 6 N/A
+  (`runs/signoff_run14.txt`), every figure equal to run 13's.
+- `signoff run signoff/hdr_engine.toml -D work=build/eco -j 10 --release`
+  on the same build from 8db047b: SIGNOFF PASS, 29 checks passed and 5
+  N/A, with `record` passing 22 of 22 items against `runs/signoff.csv`
+  (`runs/signoff_run14_release.txt`).
+- `make views` was not run on run 14's build, so the delivered views are
+  run 13's.
 
 Run 12 (`runs/run12_signoff.rst`) built the same RTL from commit 7d5dba2
 with the previous ECO round and failed sign-off on hold and on one port
