@@ -79,8 +79,9 @@ Closed after release 1.2, on its layout, signed off in run 14:
   the writer has refused beats for 1,000 cycles. The run fails when the
   writer takes the whole stripe, never stops, or takes more than rows 0 to
   `win_lo` + 31 and its staged beats (`win_lo` bounded from the debug
-  port). The writer stops at row 33 beat 11, against a limit of 6,350
-  beats. A copy of the RTL whose writer ignores the limit fails this run.
+  port). The writer stops at row 33 beat 11, having taken 6,348 beats
+  against a limit of 6,350. A copy of the RTL whose writer ignores the
+  limit fails this run.
 
 Closed in release 1.2, laid out and signed off in run 13:
 - No port accepts a transfer while the logic behind it is in reset.
